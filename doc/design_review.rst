@@ -1,0 +1,134 @@
+========================
+Jialing-HOC design review
+========================
+
+The block plan was reviewed by reading it against the requirements and working concrete cases through
+it. Each row below is a fault that a case showed, with the fix that the plan took and the bench run or
+flow run that covers it. Bench runs are named by their ``+test`` argument (see ``tb/README.rst``). A row
+marked *open* has no passing test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the source always valid, ``s_video_tready`` rose in the cycle in which the graphics path was
+       released. Video pixel 0 reached V4 about six cycles before graphics pixel 0 reached the queue, and
+       since late pixels were only dropped on arrival, every graphics pixel of the frame was lost.
+     - high
+     - ``s_video_tready`` rises only when the queue is full, or 32 cycles after release. Queue entries
+       carry their position, and the reader skips late words four pixels a cycle, so a lag closes.
+     - ``workload`` (graphics on every pixel, back-to-back frames, bit-exact), ``gfx_timing`` (a
+       burst delayed in mid-line, exact again within the line)
+   * - R2
+     - A commit written in vertical blanking was copied at the end of the next frame, because the copy
+       ran within 512 cycles of the last line and blanking lasts about 500,000 cycles at 2160p120.
+     - high
+     - The boundary has two halves. Drain and gain run at the end of the frame, and the copy, the gain
+       load and the graphics release run when a start-of-frame beat is presented.
+     - ``commit`` (commits at several points of blanking, one cycle before the start of frame is
+       presented and the cycle after it is taken)
+   * - R3
+     - The hub of the first floorplan held about 1,250 um2 inside the L, while the curve file alone
+       needs about 1,700 um2 of cells and the hub with blend and encode about 4,300 um2.
+     - medium
+     - The hub is an L around the notch's inner corner, sized from the trial synthesis, with the file's
+       slices along its legs.
+     - trial floorplan and placement (*Jialing-HOC floorplan and clocking*, hub area check; placed
+       density and congestion in the run record)
+   * - R4
+     - A 24-bit fixed-point entry could not hold the PQ-to-linear curve. Its top segment needs a 20-bit
+       base and an 11-bit slope, its first segments slopes below 1/16 of a code.
+     - medium
+     - Shared-exponent entries: a 4-bit exponent, a 12-bit base mantissa and an 8-bit slope mantissa.
+     - worst error of each standard curve in the block plan; ``curves`` (full-scale and near-zero
+       codes through the standard tables)
+   * - R5
+     - A registered ready loaded high in the cycle before the synchronized reset arrived, so a beat was
+       taken in the cycle that cleared the skid's valid bits and was lost.
+     - medium
+     - Each ready output is its register ANDed with the inverse of the synchronized reset.
+     - ``reset_core`` (core reset alone in mid-traffic on both input streams)
+   * - R6
+     - A reader that counted accepted words could read word w in the cycle in which w's write lost the
+       bank to that read, and get the word of the lap before.
+     - medium
+     - A word counts as readable only once it is in its bank.
+     - ``linebuf`` (graphics just ahead of the reader, writes and reads on one bank, bit-exact)
+   * - R7
+     - A fabric reset during a statistics read that waited behind the gain unit dropped the request,
+       the first access after the reset raised it again, and the old acknowledge completed that access
+       without performing it.
+     - medium
+     - The fabric raises a request only while its synchronized acknowledge is low, and the core drops
+       an access whose request has fallen and takes a new one only after seeing the request low.
+     - ``reset_fabric`` (fabric reset during a waiting statistics read, write in the first cycle after
+       the reset, read back)
+   * - R8
+     - Clearing ``BYPASS`` in mid-frame after reset ran the rest of the frame on an unloaded curve copy,
+       and the gain unit read statistics rows that no frame had written.
+     - medium
+     - ``BYPASS`` is a per-frame register changed only by a commit at a start of frame. Row-written
+       flags keep unwritten rows out of the gain, and the filter state is reset with the core.
+     - ``bypass_exit`` (leave bypass after reset from a random start state, bit-exact from the first
+       composed frame)
+   * - R9
+     - An early start of frame was held for the whole frame sequence, about 165 cycles, breaking the
+       16-cycle bound, and regions that the short frame never reached kept sums from two frames before.
+     - medium
+     - An early start keeps the normal latency, is flagged, restarts the line count, skips the gain
+       update and leaves a commit pending. The row-written flags keep unreached rows out of the gain.
+     - ``early_sof`` (a short and a long frame, latency of every beat, flags, the next frame)
+   * - R10
+     - With the statistics SRAM in the northwest corner against the west edge, about 6 um of the upper
+       west edge were left for 87 AHB-Lite pins on M4.
+     - medium
+     - The statistics SRAM stands about 25 um in from the west edge with its pins facing south, and all
+       west pins sit above the line buffer.
+     - floorplan check in CI (pin sides, macro positions)
+   * - R11
+     - Eight chains of about 1,300 flops made 10,400 flops against about 9,000, the fabric domain has
+       about 100, and ``scan_en`` was held constant in both modes, so no mode timed its fan-out.
+     - low
+     - Chain 0 holds the fabric domain and chains 1 to 7 the core domain. In ``shift``, ``scan_en`` is a
+       timed input.
+     - scan shift simulation; ``signoff`` timing in ``shift`` (*open* until the chains are stitched)
+   * - R12
+     - The per-frame registers were copied at every start of frame, and the curve shadow only with a
+       pending commit. Software writing a new start entry, then the entries, then ``COMMIT`` across a
+       boundary got a frame encoded from the new start entry and the old curve.
+     - high
+     - Every per-frame register and the curve shadow are copied together, and only with a pending
+       commit. The pending gain loads separately at every normal boundary.
+     - ``commit`` (start entry written before a boundary, commit after it)
+   * - R13
+     - After an early start of frame the queue still held 16 pixels of the old frame, with every credit
+       in use. Their positions looked like later pixels of the new frame's line, so they blocked the
+       queue and were blended into the new frame.
+     - medium
+     - Pixels carry a frame tag. At an early start the queue drops old-frame entries and returns their
+       credits, and the compare at V4 drops any head of another frame.
+     - ``early_sof`` (early start with a full queue)
+   * - R14
+     - A normal start of frame only released the graphics path. After a core reset alone while the
+       fetch engine was in mid-frame, the reader counted the rest of that graphics frame as line 0, so
+       the overlay stayed shifted by many lines in every later frame.
+     - medium
+     - At every release the reader discards words up to the next word marked with start of frame and
+       starts there at line 0, pixel 0. The line buffer keeps the markers beside the words.
+     - ``reset_core`` (graphics line 0 meets video line 0 after the reset)
+   * - R15
+     - With no region covered by graphics, "the largest region mean" of an empty set was left open, and
+       a maximum register starting at 0 would filter the gain towards that of a black scene.
+     - medium
+     - When no written region is covered, the filter state and the pending gain are held.
+     - ``gain`` (graphics absent for many frames, then shown; leaving bypass)
+
+The plan kept one rule that was questioned: the curve entry count is set from the trial synthesis
+count, within 32 to 64. Every entry is a curve segment that the three stages use, and the block plan
+states each standard curve's error at the chosen count.

@@ -1,0 +1,93 @@
+# Setup shared by the jialing_hoc stages after synthesis
+
+set hoc_root $::env(HOC_ROOT)
+set hoc_platform $::env(FLOW_HOME)/platforms/asap7
+set hoc_sdc $hoc_root/constraints/jialing_hoc_func.sdc
+source $hoc_root/flow/scripts/checks.tcl
+
+# Slow corner only. LVT comes first, so its units and its flops lead.
+proc hoc_read_libraries {} {
+  global hoc_platform
+  set folder $hoc_platform/lib/NLDM
+  foreach vt {L R SL} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [glob $folder/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
+    }
+  }
+  read_liberty $folder/fakeram_256x128.lib
+  read_liberty $folder/fakeram_256x64.lib
+}
+
+proc hoc_set_dont_use {} {
+  # Slivers and DFFHQx4, which has no scan twin
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFHQN*_ASAP7_75t_*}
+}
+
+proc hoc_block {} {
+  return [ord::get_db_block]
+}
+
+proc hoc_dbu {} {
+  return [[ord::get_db_tech] getDbUnitsPerMicron]
+}
+
+proc hoc_um {value} {
+  return [expr {double($value) / [hoc_dbu]}]
+}
+
+proc hoc_to_dbu {value} {
+  return [expr {round($value * [hoc_dbu])}]
+}
+
+# Floorplan figures are kept as properties of the block, so that later stages and the checks read
+# the same outline that the floorplan stage derived.
+proc hoc_set_figure {name value} {
+  set block [hoc_block]
+  set old [odb::dbDoubleProperty_find $block hoc_$name]
+  if {$old ne "NULL"} {
+    odb::dbProperty_destroy $old
+  }
+  odb::dbDoubleProperty_create $block hoc_$name $value
+}
+
+proc hoc_figure {name} {
+  set property [odb::dbDoubleProperty_find [hoc_block] hoc_$name]
+  if {$property eq "NULL"} {
+    error "the database has no floorplan figure $name"
+  }
+  return [$property getValue]
+}
+
+# notch in um: x1 y1 x2 y2
+proc hoc_notch {} {
+  return [list [hoc_figure notch_x1] [hoc_figure notch_y1] [hoc_figure notch_x2] [hoc_figure notch_y2]]
+}
+
+proc hoc_load {} {
+  global hoc_platform hoc_sdc
+  source $hoc_platform/liberty_suppressions.tcl
+  hoc_read_libraries
+  read_db $::env(HOC_INPUT)
+  hoc_read_sdc $hoc_sdc
+  source $hoc_platform/setRC.tcl
+  hoc_set_dont_use
+  if {[llength [[hoc_block] getTrackGrids]]} {
+    hoc_set_layers
+  }
+}
+
+# Signals stay on M7 and below, since M8 and M9 carry the supplies.
+proc hoc_set_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Supply pins of cells that a stage adds join the grid's nets.
+proc hoc_global_connect {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc hoc_write {} {
+  write_db $::env(HOC_OUTPUT)
+}
