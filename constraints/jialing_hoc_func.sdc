@@ -61,16 +61,17 @@ set_input_delay {*}$fabric_reference -min 0 $ahb_inputs
 set_output_delay {*}$fabric_reference -max 1375 $ahb_outputs
 set_output_delay {*}$fabric_reference -min 0 $ahb_outputs
 
-# test: chain 0 is the fabric domain, chains 1 to 7 the core domain
-set_input_delay {*}$fabric_reference -max 1000 [get_ports {scan_in[0]}]
+# test: chain 0 is the fabric domain, chains 1 to 7 the core domain. In this mode the test ports carry
+# only capture paths, and each takes the budget of its neighbours on the west edge.
+set_input_delay {*}$fabric_reference -max 1375 [get_ports {scan_in[0]}]
 set_input_delay {*}$fabric_reference -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$fabric_reference -max 1000 [get_ports {scan_out[0]}]
+set_output_delay {*}$fabric_reference -max 1375 [get_ports {scan_out[0]}]
 set_output_delay {*}$fabric_reference -min 0 [get_ports {scan_out[0]}]
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_reference -max 356 $core_scan_inputs
 set_input_delay {*}$core_reference -min 0 $core_scan_inputs
-set_output_delay {*}$core_reference -max 311 $core_scan_outputs
+set_output_delay {*}$core_reference -max 356 $core_scan_outputs
 set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 
 # crossings between core_clk and fabric_clk

@@ -29,7 +29,8 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set fabric_reference [at_mean_arrival fabric_clk]
 
-# test: chain 0 is the fabric domain, chains 1 to 7 the core domain
+# test: chain 0 is the fabric domain, chains 1 to 7 the core domain. The tester's budget is 40% of the
+# shift period each way.
 set_input_delay {*}$fabric_reference -max 4000 [get_ports {scan_in[0]}]
 set_input_delay {*}$fabric_reference -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$fabric_reference -max 4000 [get_ports {scan_out[0]}]
@@ -47,25 +48,30 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_reference -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_reference -min 0 -add_delay [get_ports scan_en]
 
-# functional ports, with their functional budgets against the shift clock
+# Functional ports keep their functional budgets, here against the shift clock.
+
+# core_clk: video in
 set video_inputs [get_ports {s_video_tdata[*] s_video_tvalid s_video_tuser s_video_tlast}]
 set_input_delay {*}$core_reference -max 356 $video_inputs
 set_input_delay {*}$core_reference -min 0 $video_inputs
 set_output_delay {*}$core_reference -max 356 [get_ports s_video_tready]
 set_output_delay {*}$core_reference -min 0 [get_ports s_video_tready]
 
+# core_clk: graphics in
 set graphics_inputs [get_ports {s_gfx_tdata[*] s_gfx_tvalid s_gfx_tuser s_gfx_tlast}]
 set_input_delay {*}$core_reference -max 444 $graphics_inputs
 set_input_delay {*}$core_reference -min 0 $graphics_inputs
 set_output_delay {*}$core_reference -max 444 [get_ports s_gfx_tready]
 set_output_delay {*}$core_reference -min 0 [get_ports s_gfx_tready]
 
+# core_clk: video out
 set video_outputs [get_ports {m_video_tdata[*] m_video_tvalid m_video_tuser m_video_tlast}]
 set_output_delay {*}$core_reference -max 311 $video_outputs
 set_output_delay {*}$core_reference -min 0 $video_outputs
 set_input_delay {*}$core_reference -max 311 [get_ports m_video_tready]
 set_input_delay {*}$core_reference -min 0 [get_ports m_video_tready]
 
+# fabric_clk: AHB-Lite and interrupt
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 set_input_delay {*}$fabric_reference -max 1375 $ahb_inputs

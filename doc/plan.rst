@@ -150,7 +150,11 @@ curve's value at the segment start and its rise to the next segment start, with 
 whose mantissas fit. The last segment of a stage takes its rise from the curve's formula one segment
 past the top. The three standard curves need at least 40 entries, because the top PQ segment's rise
 does not fit the largest exponent of a smaller pool's coarser segments. The reset values of the
-``STAGE_*`` registers are the standard allocation for 48 entries. The allocation at the chosen ``CURVE_ENTRIES`` and the worst error over every input
+``STAGE_*`` registers are the standard allocation for the design's ``CURVE_ENTRIES``, which is 40:
+``LINEAR`` has 4 segments, ``PQ`` 16 and ``ENCODE`` 20, from entries 0, 4 and 20. With more entries
+the standard allocation gives the spares to ``PQ`` first (32 segments from 56 entries) and then to
+``LINEAR`` (8 segments from 44 entries, or from 60 with the finer ``PQ``), and each stage starts where
+the one before it ends. The allocation at the chosen ``CURVE_ENTRIES`` and the worst error over every input
 code are in the table below, which ``model/curves.py --report`` prints.
 
 .. include:: curve_errors.rst
@@ -318,8 +322,7 @@ Luminance is taken at V4 from the video's linear components with the BT.2020 wei
 ``col = min(x / REGION_W, 15)`` and ``row = min(y / REGION_H, 7)``, so the last column and row take any
 remainder. Each region keeps its maximum luminance (20 bits), the sum of its luminance (36 bits, enough
 for 64,800 pixels of 20 bits) and a covered flag, set when a pixel of the region was blended with a
-graphics alpha above zero. ``REGION_W`` must be at least 4, so that each line segment leaves the SRAM
-free for half its cycles.
+graphics alpha above zero. ``REGION_W`` must be at least 4.
 
 The entries are in one ``fakeram_256x64`` at address ``{bank, row, col}``, with the maximum in bits
 19:0, the sum in bits 55:20 and the covered flag in bit 56. The sum wraps modulo 2^36, which no region of
@@ -330,10 +333,11 @@ So after ``STATUS.FRAME_DONE`` the window holds the frame that has just ended, u
 
 Each line accumulates the maximum, sum and covered flag of its segment in a region column and, at each
 region boundary and at the end of the line, adds them to the entry by read-modify-write (a read, then a
-write two cycles later). A frame's first write to a region writes without reading, so no clearing pass is
+write three cycles later, and a new one can start every second cycle). A frame's first write to a region writes without reading, so no clearing pass is
 needed. 128 region-written flags, cleared at each start of frame, record which regions the frame has
-written, and a row-written flag is the OR of its row's 16 region flags. Lines must have at least 4 pixels
-for the statistics to be defined.
+written, and a row-written flag is the OR of its row's 16 region flags. Every segment but a line's last
+has at least ``REGION_W`` pixels, so with ``REGION_W`` of 4 or more and lines of at least 4 pixels the
+writer keeps up and no segment is lost. Shorter lines leave the statistics undefined.
 
 At an early start the segment in progress is discarded, and the new frame writes the same bank again
 from its start, with its region flags cleared. In ``BYPASS`` the statistics are idle: nothing is written,
@@ -502,17 +506,17 @@ writes. Offsets not listed read 0 and ignore writes.
    * - 0x028
      - ``STAGE_LINEAR``
      - RW, per-frame
-     - S 0, k 5
+     - S 0, k 6
      - 5:0 start entry, 11:8 segment shift
    * - 0x02C
      - ``STAGE_PQ``
      - RW, per-frame
-     - S 8, k 8
+     - S 4, k 8
      - as above
    * - 0x030
      - ``STAGE_ENCODE``
      - RW, per-frame
-     - S 24, k 0
+     - S 20, k 0
      - as above; k is the sub-segment count h (0 to 2)
    * - 0x040 to 0x060
      - ``MATRIX_00`` to ``MATRIX_22``

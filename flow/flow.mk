@@ -64,9 +64,15 @@ floorplan: synth
 	@$(call hoc_openroad_stage,pdn,pdn.tcl,$(HOC_FLOORPLAN)/2_4_tapcell.odb,$(HOC_FLOORPLAN)/2_5_pdn.odb)
 	@$(call hoc_openroad_stage,scan_swap,scan_swap.tcl,$(HOC_FLOORPLAN)/2_5_pdn.odb,$(HOC_FLOORPLAN)/2_6_scan_swap.odb)
 
-# CI stops here: the stage fails on unconstrained endpoints, SDC names that match nothing, illegal
-# macros and unconnected supply pins.
+# CI stops here. The shift constraints are read on their own, and global placement reads the functional
+# ones. Both fail on unconstrained endpoints and SDC names that match nothing, and global placement on
+# illegal macros and unconnected supply pins as well.
 global-place: floorplan
+	@$(HOC_STAGE) --name shift_constraints --stamp $(HOC_PLACE)/shift_constraints.txt.stamp \
+		--log $(HOC_PLACE)/shift_constraints.log --inputs $(HOC_SCRIPTS)/check_constraints.tcl $(HOC_COMMON) \
+		$(HOC_SHIFT_SDC) $(HOC_FLOORPLAN)/2_6_scan_swap.odb --outputs $(HOC_PLACE)/shift_constraints.txt -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_SDC=$(HOC_SHIFT_SDC) HOC_INPUT=$(HOC_FLOORPLAN)/2_6_scan_swap.odb \
+		HOC_OUTPUT=$(HOC_PLACE)/shift_constraints.txt $(HOC_OPENROAD) $(HOC_SCRIPTS)/check_constraints.tcl
 	@$(call hoc_openroad_stage,global_place,global_place.tcl,$(HOC_FLOORPLAN)/2_6_scan_swap.odb,$(HOC_PLACE)/3_1_global_place.odb)
 
 place: global-place

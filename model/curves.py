@@ -26,6 +26,7 @@ STAGES = (LINEAR, PQ, ENCODE)
 # kept for the error report only, since the standard curves need at least 40 entries.
 ALLOCATIONS = {
     32: {LINEAR: (0, 6), PQ: (4, 9), ENCODE: (12, 0)},
+    40: {LINEAR: (0, 6), PQ: (4, 8), ENCODE: (20, 0)},
     48: {LINEAR: (0, 5), PQ: (8, 8), ENCODE: (24, 0)},
     64: {LINEAR: (0, 5), PQ: (8, 7), ENCODE: (40, 0)},
 }
@@ -173,7 +174,7 @@ def round_trip_error(table, allocation):
     return worst, worst_at
 
 
-def report_rows(entry_counts=(32, 48, 64)):
+def report_rows(entry_counts=(32, 40, 48, 64)):
     rows = []
     trips = []
     for count in entry_counts:

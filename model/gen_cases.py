@@ -5,6 +5,7 @@ import copy
 import glob
 import json
 import os
+import re
 import random
 import sys
 
@@ -556,11 +557,21 @@ class Generator:
         self.program.append("END")
 
 
+def design_curve_entries():
+    """CURVE_ENTRIES as the RTL package sets it."""
+    package = os.path.join(REPOSITORY, "rtl", "hoc_pkg.sv")
+    with open(package) as handle:
+        found = re.search(r"parameter\s+int\s+CURVE_ENTRIES\s*=\s*(\d+)", handle.read())
+    if not found:
+        raise ScenarioError("rtl/hoc_pkg.sv sets no CURVE_ENTRIES")
+    return int(found.group(1))
+
+
 def generate(path, curve_entries=None, out_root=None):
     with open(path) as handle:
         scenario = json.load(handle)
     name = os.path.splitext(os.path.basename(path))[0]
-    entries = number(scenario.get("curve_entries", curve_entries or 48))
+    entries = number(scenario.get("curve_entries", curve_entries or design_curve_entries()))
     if not 32 <= entries <= 64:
         raise ScenarioError("CURVE_ENTRIES %d is outside 32 to 64" % entries)
     generator = Generator(scenario, entries)

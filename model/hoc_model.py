@@ -421,6 +421,10 @@ class HocModel:
     def reset(self):
         """Core reset. Curve storage and the SRAMs are not reset, but the bank select is."""
         self.shadow = {offset: reset for offset, (mask, reset) in PER_FRAME.items()}
+        import curves
+        if self.curve_entries >= curves.MINIMUM_ENTRIES:
+            for stage, (start, k) in curves.standard_allocation(self.curve_entries).items():
+                self.shadow[STAGE_REGISTERS[stage]] = (k << 8) | start
         self.active = dict(self.shadow)
         self.commit_pending = False
         self.status = 0

@@ -666,7 +666,8 @@ class Generator(unittest.TestCase):
         self.assertEqual(files, self.generate(document))
         counts = [len(files[name]) for name in ("video.hex", "gfx.hex", "expect.hex", "program.txt")]
         self.assertEqual(files["counts.txt"], ["%d" % n for n in counts])
-        self.assertEqual(files["program.txt"][0], "R 000 484f4330 ffffffff")
+        entries = gen_cases.design_curve_entries()
+        self.assertEqual(files["program.txt"][0], "R 000 484f43%02x ffffffff" % entries)
         self.assertTrue(all(len(line.split()) == 6 for line in files["expect.hex"]))
         self.assertTrue(all(len(line.split()) == 4 for line in files["gfx.hex"]))
         self.assertEqual([int(line.split()[5], 16) for line in files["expect.hex"]], list(range(512)))

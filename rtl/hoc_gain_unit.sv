@@ -1,8 +1,9 @@
 // Graphics gain update at the end of a normal frame. The unit reads the statistics entries of the
-// regions that the frame wrote, one a cycle, and keeps the largest sum among covered regions. Its mean,
-// the gain curve and the first-order filter are then computed with one shift-and-add multiplier,
-// one bit of the multiplier a cycle, which leaves the result in the pending gain well within the
-// frame's blanking. Without a covered region the filter state and the pending gain are held.
+// regions that the frame wrote, as its region-written flags show, one a cycle, and keeps the largest
+// sum among covered regions. Its mean, the gain curve and the first-order filter are then computed
+// with one shift-and-add multiplier, one bit of the multiplier a cycle, which leaves the result in
+// the pending gain well within the frame's blanking. Without a covered region the filter state and
+// the pending gain are held.
 module hoc_gain_unit (
   input  logic         clk,
   input  logic         rst,
@@ -17,8 +18,7 @@ module hoc_gain_unit (
   input  logic         gain_rd_grant,
   input  logic         gain_rd_valid,
   input  logic [63:0]  gain_rd_data,
-  input  logic [7:0]   row_flags,
-  input  logic [31:0]  row_last_col,
+  input  logic [127:0] region_written,
 
   // Active settings
   input  logic [143:0] act_gain_knots,
@@ -53,12 +53,12 @@ module hoc_gain_unit (
   logic [1:0]  inflight;
   logic        found_q;
   logic [35:0] max_sum_q;
-  logic        row_written;
+  logic        written;
   logic        better;
 
   // Reduction over the regions that the frame wrote
-  assign row_written = row_flags[region_q[6:4]] & (region_q[3:0] <= row_last_col[4*region_q[6:4] +: 4]);
-  assign gain_rd_req = (state == SCAN) & ~region_q[7] & row_written;
+  assign written = region_written[region_q[6:0]];
+  assign gain_rd_req = (state == SCAN) & ~region_q[7] & written;
   assign gain_rd_region = region_q[6:0];
   assign better = gain_rd_data[56] & (~found_q | (gain_rd_data[55:20] > max_sum_q));
 
@@ -72,12 +72,8 @@ module hoc_gain_unit (
       if (gain_start) begin
         region_q <= '0;
         found_q <= 1'b0;
-      end else if (state == SCAN) begin
-        if (!row_written) begin
-          region_q <= {region_q[7:4] + 4'd1, 4'd0};
-        end else if (gain_rd_grant) begin
-          region_q <= region_q + 8'd1;
-        end
+      end else if ((state == SCAN) && !region_q[7] && (!written || gain_rd_grant)) begin
+        region_q <= region_q + 8'd1;
       end
       if (gain_rd_valid && better) begin
         found_q <= 1'b1;

@@ -48,12 +48,11 @@ module hoc_gfx_path (
 
   // Frame settings. The active registers change only at a frame boundary, and the release pulse
   // follows it, so we copy them at the release beside the stages that use them. The wires from
-  // the register file then have a whole cycle without logic.
-  logic         settings_gclk;
-  logic [125:0] matrix_q;
-  logic [15:0]  gain_q;
-  logic [5:0]   lin_start_q;
-  logic [3:0]   lin_shift_q;
+  // the register file then have a whole cycle without logic. The matrix and the gain keep their
+  // own copies next to their multipliers.
+  logic       settings_gclk;
+  logic [5:0] lin_start_q;
+  logic [3:0] lin_shift_q;
 
   hoc_clock_gate u_settings_gate (
     .clk     (clk),
@@ -63,8 +62,6 @@ module hoc_gfx_path (
   );
 
   always_ff @(posedge settings_gclk) begin
-    matrix_q <= act_matrix;
-    gain_q <= act_gain;
     lin_start_q <= act_lin_start;
     lin_shift_q <= act_lin_shift;
   end
@@ -252,11 +249,12 @@ module hoc_gfx_path (
   hoc_matrix u_matrix (
     .clk          (clk),
     .scan_en      (scan_en),
+    .load_coeff   (gfx_release),
+    .coeff        (act_matrix),
     .load_product (valid_q[6]),
-    .load_row     (valid_q[7]),
+    .load_sum     (valid_q[7]),
     .load_result  (valid_q[8]),
     .linear       (linear),
-    .coeff        (matrix_q),
     .value_q      (matrix_value)
   );
 
@@ -266,10 +264,11 @@ module hoc_gfx_path (
   hoc_gfx_gain u_gain (
     .clk          (clk),
     .scan_en      (scan_en),
+    .load_gain    (gfx_release),
+    .gain         (act_gain),
     .load_product (valid_q[9]),
     .load_result  (valid_q[10]),
     .value        (matrix_value),
-    .gain         (gain_q),
     .result_q     (gain_result)
   );
 

@@ -60,7 +60,7 @@ module hoc_regs (
   input  logic [7:0]    stats_rows
 );
 
-  import hoc_pkg::CURVE_ENTRIES;
+  import hoc_pkg::*;
 
   // Word offsets
   localparam logic [9:0] ADDR_ID           = 10'h000;
@@ -268,8 +268,8 @@ module hoc_regs (
 
   always_ff @(posedge stage_linear_gclk) begin
     if (rst) begin
-      lin_start_shadow <= 6'd0;
-      lin_shift_shadow <= 4'd5;
+      lin_start_shadow <= LINEAR_START_RESET;
+      lin_shift_shadow <= LINEAR_SHIFT_RESET;
     end else begin
       lin_start_shadow <= reg_wdata[5:0];
       lin_shift_shadow <= reg_wdata[11:8];
@@ -285,8 +285,8 @@ module hoc_regs (
 
   always_ff @(posedge stage_pq_gclk) begin
     if (rst) begin
-      pq_start_shadow <= 6'd8;
-      pq_shift_shadow <= 4'd8;
+      pq_start_shadow <= PQ_START_RESET;
+      pq_shift_shadow <= PQ_SHIFT_RESET;
     end else begin
       pq_start_shadow <= reg_wdata[5:0];
       pq_shift_shadow <= reg_wdata[11:8];
@@ -302,8 +302,8 @@ module hoc_regs (
 
   always_ff @(posedge stage_encode_gclk) begin
     if (rst) begin
-      enc_start_shadow <= 6'd24;
-      enc_shift_shadow <= 4'd0;
+      enc_start_shadow <= ENCODE_START_RESET;
+      enc_shift_shadow <= ENCODE_SHIFT_RESET;
     end else begin
       enc_start_shadow <= reg_wdata[5:0];
       enc_shift_shadow <= reg_wdata[11:8];
@@ -401,12 +401,12 @@ module hoc_regs (
       act_frame_height <= 12'd2160;
       act_region_w <= 12'd240;
       act_region_h <= 12'd270;
-      act_lin_start <= 6'd0;
-      act_lin_shift <= 4'd5;
-      act_pq_start <= 6'd8;
-      act_pq_shift <= 4'd8;
-      act_enc_start <= 6'd24;
-      act_enc_shift <= 4'd0;
+      act_lin_start <= LINEAR_START_RESET;
+      act_lin_shift <= LINEAR_SHIFT_RESET;
+      act_pq_start <= PQ_START_RESET;
+      act_pq_shift <= PQ_SHIFT_RESET;
+      act_enc_start <= ENCODE_START_RESET;
+      act_enc_shift <= ENCODE_SHIFT_RESET;
       for (int n = 0; n < 9; n++) begin
         act_matrix[14*n +: 14] <= MATRIX_RESET[14*n +: 14];
         act_gain_knots[16*n +: 16] <= 16'h1000;

@@ -1,56 +1,71 @@
-// Region statistics of the video luminance at V4. Each pixel's luminance is added to the segment of
-// its line in the current region column, and each finished segment is added to its region entry in
-// the statistics SRAM by read-modify-write, or written without a read when it is the first segment
-// of that region in the frame. The SRAM also serves the gain unit and statistics window reads, in
-// that order of priority behind the segment writer.
+// Region statistics of the video luminance at V4. Each line accumulates a segment per region column,
+// and each finished segment is added to its region entry in the statistics SRAM by a pipelined
+// read-modify-write, or written without a read when it is the frame's first segment of that region.
+// The frame writes one bank while the other, the window bank, serves the gain unit and the STATS
+// window. The window switches to the bank just written at the gain unit's start.
 module hoc_stats (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        scan_en,
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
 
   // V4 tap
-  input  logic        st_valid,
-  input  logic [11:0] st_x,
-  input  logic [11:0] st_y,
-  input  logic [59:0] st_video,
-  input  logic        st_covered,
+  input  logic         st_valid,
+  input  logic [11:0]  st_x,
+  input  logic [11:0]  st_y,
+  input  logic [59:0]  st_video,
+  input  logic         st_covered,
 
-  input  logic        stats_frame_start,
-  input  logic [11:0] act_region_w,
-  input  logic [11:0] act_region_h,
+  // Frame sequence
+  input  logic         take,
+  input  logic         take_eol,
+  input  logic         stats_frame_start,
+  input  logic         gain_start,
+  input  logic [11:0]  act_region_w,
+  input  logic [11:0]  act_region_h,
 
   // Statistics SRAM
-  output logic        ram_ce,
-  output logic        ram_we,
-  output logic [7:0]  ram_addr,
-  output logic [63:0] ram_wdata,
-  input  logic [63:0] ram_rdata,
+  output logic         ram_ce,
+  output logic         ram_we,
+  output logic [7:0]   ram_addr,
+  output logic [63:0]  ram_wdata,
+  input  logic [63:0]  ram_rdata,
 
   // Gain unit reads
-  input  logic        gain_rd_req,
-  input  logic [6:0]  gain_rd_region,
-  output logic        gain_rd_grant,
-  output logic        gain_rd_valid,
-  output logic [63:0] gain_rd_data,
+  input  logic         gain_rd_req,
+  input  logic [6:0]   gain_rd_region,
+  output logic         gain_rd_grant,
+  output logic         gain_rd_valid,
+  output logic [63:0]  gain_rd_data,
 
   // Statistics window reads
-  input  logic        stats_rd_req,
-  input  logic [6:0]  stats_rd_region,
-  output logic        stats_rd_done,
-  output logic [63:0] stats_rd_data,
+  input  logic         stats_rd_req,
+  input  logic [6:0]   stats_rd_region,
+  output logic         stats_rd_done,
+  output logic [63:0]  stats_rd_data,
 
-  output logic        stats_idle,
-  output logic [7:0]  row_flags,
-  output logic [31:0] row_last_col,
-  output logic [7:0]  stats_rows
+  output logic         stats_idle,
+  output logic [127:0] region_written,
+  output logic [7:0]   stats_rows
 );
 
-  // Idle cycles before an open segment is written out
-  localparam int FLUSH_IDLE = 4;
+  // End of line at the tap. V4 is five edges after the take, as for the frame sequence's early
+  // start of frame.
+  localparam int TAKE_TO_TAP = 5;
+
+  logic [TAKE_TO_TAP-1:0] line_end_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_end_q <= '0;
+    end else begin
+      line_end_q <= {line_end_q[TAKE_TO_TAP-2:0], take & take_eol};
+    end
+  end
 
   // Luminance products
   logic        valid1;
   logic        covered1;
+  logic        line_end1;
   logic        line_start1;
   logic        frame_start1;
   logic [28:0] product_r1;
@@ -67,6 +82,7 @@ module hoc_stats (
 
   always_ff @(posedge stage1_gclk) begin
     covered1 <= st_covered;
+    line_end1 <= line_end_q[TAKE_TO_TAP-1];
     line_start1 <= (st_x == 12'd0);
     frame_start1 <= (st_y == 12'd0);
     product_r1 <= st_video[19:0] * 9'd269;
@@ -85,12 +101,11 @@ module hoc_stats (
   // Luminance sum and region position
   logic        valid2;
   logic        covered2;
+  logic        line_end2;
   logic [19:0] luma2;
   logic [3:0]  col2;
   logic [2:0]  row2;
   logic        segment_start2;
-  logic        row_start2;
-  logic        frame_start2;
   logic [30:0] luma_sum;
   logic [3:0]  col_q;
   logic [11:0] col_count_q;
@@ -143,10 +158,9 @@ module hoc_stats (
 
   always_ff @(posedge stage2_gclk) begin
     covered2 <= covered1;
+    line_end2 <= line_end1;
     luma2 <= luma_sum[29:10];
-    frame_start2 <= line_start1 & frame_start1;
     segment_start2 <= line_start1 | col_next;
-    row_start2 <= line_start1 & (frame_start1 | row_next);
     if (line_start1) begin
       col2 <= 4'd0;
     end else if (col_next) begin
@@ -173,89 +187,52 @@ module hoc_stats (
     end
   end
 
-  // The row flags describe flags_bank and STATS_ROWS the other bank. Both change at each start of
-  // frame, while pixels of the old frame may still be on their way after an early start, so each
-  // pixel takes the bank that was current when the first pixel of its frame arrived here.
-  logic        flags_bank;
-  logic        write_bank;
-  logic        pixel_bank;
-  logic [7:0]  row_set;
-  logic [7:0]  row_set_current;
-  logic [7:0]  row_set_other;
-
-  assign pixel_bank = frame_start2 ? flags_bank : write_bank;
-  assign row_set = valid2 ? (8'd1 << row2) : 8'd0;
-  assign row_set_current = (pixel_bank == flags_bank) ? row_set : 8'd0;
-  assign row_set_other = (pixel_bank == flags_bank) ? 8'd0 : row_set;
+  // Start of frame, delayed to stage 2. An early start of frame comes with its first pixel at the
+  // tap, so the restart meets that pixel here and everything of the old frame ahead of it has been
+  // accumulated or pushed.
+  logic [1:0] frame_start_q;
+  logic       restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flags_bank <= 1'b0;
-      write_bank <= 1'b0;
-      row_flags <= '0;
-      stats_rows <= '0;
+      frame_start_q <= '0;
     end else begin
-      if (valid2 && frame_start2) begin
-        write_bank <= flags_bank;
-      end
-      if (stats_frame_start) begin
-        flags_bank <= ~flags_bank;
-        row_flags <= row_set_other;
-        stats_rows <= row_flags | row_set_current;
-      end else begin
-        row_flags <= row_flags | row_set_current;
-        stats_rows <= stats_rows | row_set_other;
-      end
+      frame_start_q <= {frame_start_q[0], stats_frame_start};
     end
   end
 
-  // Last column that any line of each row reached. Lines shorter than 16 region columns leave the
-  // columns beyond it unwritten, with the sums of an older frame, so the gain unit skips them.
-  always_ff @(posedge clk) begin
-    if (rst || stats_frame_start) begin
-      row_last_col <= '0;
-    end else if (valid2 && (pixel_bank == flags_bank) && (col2 > row_last_col[4*row2 +: 4])) begin
-      row_last_col[4*row2 +: 4] <= col2;
-    end
-  end
+  assign restart = frame_start_q[1];
 
-  // Segment accumulator
+  // Segment accumulator. A segment is pushed at the next region column, or in the cycle after the
+  // end of its line. At a restart a segment whose line has not ended is discarded.
   logic        open_q;
-  logic [7:0]  open_addr;
+  logic        line_done_q;
+  logic [6:0]  open_region;
   logic [19:0] open_max;
   logic [31:0] open_sum;
   logic        open_covered;
   logic        open_fresh;
-  logic [15:0] written_cols;
-  logic [15:0] written_base;
-  logic [2:0]  idle_count;
-  logic        flush;
   logic        new_segment;
   logic        push;
+  logic [6:0]  pixel_region;
+  logic        written_before;
   logic        accumulator_gclk;
 
-  assign new_segment = valid2 & (segment_start2 | ~open_q);
-  assign flush = open_q & ~valid2 & (idle_count == 3'(FLUSH_IDLE - 1));
-  assign push = (new_segment & open_q) | flush;
-  assign written_base = row_start2 ? 16'd0 : written_cols;
+  assign pixel_region = {row2, col2};
+  assign written_before = region_written[pixel_region] & ~restart;
+  assign new_segment = valid2 & (segment_start2 | ~open_q | line_done_q | restart);
+  assign push = open_q & (line_done_q | (valid2 & segment_start2 & ~restart));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open_q <= 1'b0;
-      idle_count <= '0;
-      written_cols <= '0;
-    end else begin
-      if (valid2) begin
-        open_q <= 1'b1;
-        idle_count <= '0;
-      end else if (flush) begin
-        open_q <= 1'b0;
-      end else if (open_q) begin
-        idle_count <= idle_count + 3'd1;
-      end
-      if (new_segment) begin
-        written_cols <= written_base | (16'd1 << col2);
-      end
+      line_done_q <= 1'b0;
+    end else if (valid2) begin
+      open_q <= 1'b1;
+      line_done_q <= line_end2;
+    end else if (line_done_q || restart) begin
+      open_q <= 1'b0;
+      line_done_q <= 1'b0;
     end
   end
 
@@ -266,14 +243,14 @@ module hoc_stats (
     .gclk    (accumulator_gclk)
   );
 
-  // A segment is fresh when it is the first of its region in this frame, so it needs no read
+  // A fresh segment is the frame's first in its region and needs no read
   always_ff @(posedge accumulator_gclk) begin
     if (new_segment) begin
-      open_addr <= {pixel_bank, row2, col2};
+      open_region <= pixel_region;
       open_max <= luma2;
       open_sum <= {12'd0, luma2};
       open_covered <= covered2;
-      open_fresh <= ~written_base[col2];
+      open_fresh <= ~written_before;
     end else begin
       if (luma2 > open_max) begin
         open_max <= luma2;
@@ -283,15 +260,41 @@ module hoc_stats (
     end
   end
 
-  // Segment queue, two entries. When both are waiting, a segment of the same region as the
-  // second is merged into it, which keeps lines shorter than a region column from overrunning.
+  // Region-written flags, cleared at each start of frame
+  logic [7:0] row_written;
+  logic       flags_gclk;
+
+  hoc_clock_gate u_flags_gate (
+    .clk     (clk),
+    .enable  (rst | restart | new_segment),
+    .scan_en (scan_en),
+    .gclk    (flags_gclk)
+  );
+
+  always_ff @(posedge flags_gclk) begin
+    for (int region = 0; region < 128; region++) begin
+      if (rst) begin
+        region_written[region] <= 1'b0;
+      end else if (new_segment && (pixel_region == 7'(region))) begin
+        region_written[region] <= 1'b1;
+      end else if (restart) begin
+        region_written[region] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 8; row++) begin : g_row_written
+    assign row_written[row] = |region_written[16*row +: 16];
+  end
+
+  // Segment queue, two entries
   logic [1:0]  queue_valid;
-  logic [7:0]  first_addr;
+  logic [6:0]  first_region;
   logic [19:0] first_max;
   logic [31:0] first_sum;
   logic        first_covered;
   logic        first_fresh;
-  logic [7:0]  second_addr;
+  logic [6:0]  second_region;
   logic [19:0] second_max;
   logic [31:0] second_sum;
   logic        second_covered;
@@ -300,21 +303,21 @@ module hoc_stats (
   logic        load_first;
   logic        load_second;
   logic        shift_second;
-  logic        merge_second;
   logic        queue_first_gclk;
   logic        queue_second_gclk;
 
-  assign merge_second = push & ~pop & (&queue_valid) & (second_addr == open_addr);
   assign shift_second = pop & queue_valid[1];
   assign load_first = shift_second | (push & (pop ? ~queue_valid[1] : ~queue_valid[0]));
-  assign load_second = merge_second | (push & (pop ? queue_valid[1] : (queue_valid[0] & ~queue_valid[1])));
+  assign load_second = push & (pop ? queue_valid[1] : (queue_valid[0] & ~queue_valid[1]));
 
+  // A push into a full queue without a pop would be lost. The writer keeps the queue from filling
+  // whenever every line has at least 4 pixels.
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= '0;
     end else begin
-      queue_valid[0] <= load_first | (queue_valid[0] & ~pop);
-      queue_valid[1] <= load_second | (queue_valid[1] & ~pop);
+      queue_valid[0] <= (queue_valid[0] & ~pop) | queue_valid[1] | push;
+      queue_valid[1] <= (queue_valid[1] & (~pop | push)) | (queue_valid[0] & ~queue_valid[1] & ~pop & push);
     end
   end
 
@@ -327,13 +330,13 @@ module hoc_stats (
 
   always_ff @(posedge queue_first_gclk) begin
     if (shift_second) begin
-      first_addr <= second_addr;
+      first_region <= second_region;
       first_max <= second_max;
       first_sum <= second_sum;
       first_covered <= second_covered;
       first_fresh <= second_fresh;
     end else begin
-      first_addr <= open_addr;
+      first_region <= open_region;
       first_max <= open_max;
       first_sum <= open_sum;
       first_covered <= open_covered;
@@ -349,66 +352,66 @@ module hoc_stats (
   );
 
   always_ff @(posedge queue_second_gclk) begin
-    if (merge_second) begin
-      if (open_max > second_max) begin
-        second_max <= open_max;
-      end
-      second_sum <= second_sum + open_sum;
-      second_covered <= second_covered | open_covered;
-    end else begin
-      second_addr <= open_addr;
-      second_max <= open_max;
-      second_sum <= open_sum;
-      second_covered <= open_covered;
-      second_fresh <= open_fresh;
-    end
+    second_region <= open_region;
+    second_max <= open_max;
+    second_sum <= open_sum;
+    second_covered <= open_covered;
+    second_fresh <= open_fresh;
   end
 
-  // Writer: a fresh segment is written at once. Any other is read, added to its entry in a register
-  // two cycles later, and written in the cycle after, so that the SRAM write data come from flops.
-  typedef enum logic [1:0] {
-    WRITER_IDLE,
-    WRITER_WAIT,
-    WRITER_MERGE,
-    WRITER_WRITE
-  } writer_t;
-
-  writer_t     writer;
-  logic        writer_read;
-  logic        writer_write;
-  logic        writer_slot;
-  logic [63:0] rdata_q;
+  // Writer. A read-modify-write reads in its issue cycle, registers the read data, adds in the
+  // next cycle and writes in the cycle after, so that the 36-bit add runs from flops to flops and
+  // the write data come from flops. A new one can issue every second cycle, with reads and writes
+  // interleaved. A segment whose region still has a write in flight waits for that write, which
+  // happens only with lines of fewer than 4 pixels.
+  logic        window_bank;
+  logic        write_bank;
+  logic [2:0]  issued_q;
+  logic        write_due;
+  logic        hazard;
+  logic        rmw_issue;
+  logic        fresh_issue;
+  logic        writer_busy;
+  logic [6:0]  pending_region;
+  logic [19:0] pending_max;
+  logic [31:0] pending_sum;
+  logic        pending_covered;
+  logic [56:0] rdata_q;
+  logic [6:0]  merged_region;
   logic [56:0] merged_q;
   logic        read_issued;
+  logic        pending_gclk;
   logic        rdata_gclk;
   logic        merged_gclk;
 
-  assign writer_read = (writer == WRITER_IDLE) & queue_valid[0] & ~first_fresh;
-  assign writer_write = ((writer == WRITER_IDLE) & queue_valid[0] & first_fresh) | (writer == WRITER_WRITE);
-  assign writer_slot = writer_read | writer_write;
-  assign pop = writer_write;
+  assign write_bank = ~window_bank;
+  assign write_due = issued_q[2];
+  assign hazard = (issued_q[0] | issued_q[1]) & (first_region == pending_region);
+  assign rmw_issue = queue_valid[0] & ~first_fresh & ~write_due & ~issued_q[0] & ~hazard;
+  assign fresh_issue = queue_valid[0] & first_fresh & ~write_due & ~hazard;
+  assign writer_busy = write_due | rmw_issue | fresh_issue;
+  assign pop = rmw_issue | fresh_issue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      writer <= WRITER_IDLE;
+      issued_q <= '0;
     end else begin
-      case (writer)
-        WRITER_IDLE: begin
-          if (writer_read) begin
-            writer <= WRITER_WAIT;
-          end
-        end
-        WRITER_WAIT: begin
-          writer <= WRITER_MERGE;
-        end
-        WRITER_MERGE: begin
-          writer <= WRITER_WRITE;
-        end
-        default: begin
-          writer <= WRITER_IDLE;
-        end
-      endcase
+      issued_q <= {issued_q[1:0], rmw_issue};
     end
+  end
+
+  hoc_clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (rmw_issue),
+    .scan_en (scan_en),
+    .gclk    (pending_gclk)
+  );
+
+  always_ff @(posedge pending_gclk) begin
+    pending_region <= first_region;
+    pending_max <= first_max;
+    pending_sum <= first_sum;
+    pending_covered <= first_covered;
   end
 
   // Read data are registered once more before use
@@ -420,23 +423,36 @@ module hoc_stats (
   );
 
   always_ff @(posedge rdata_gclk) begin
-    rdata_q <= ram_rdata;
+    rdata_q <= ram_rdata[56:0];
   end
 
+  // The sum add has this stage to itself
   hoc_clock_gate u_merged_gate (
     .clk     (clk),
-    .enable  (writer == WRITER_MERGE),
+    .enable  (issued_q[1]),
     .scan_en (scan_en),
     .gclk    (merged_gclk)
   );
 
   always_ff @(posedge merged_gclk) begin
-    merged_q[56] <= rdata_q[56] | first_covered;
-    merged_q[55:20] <= rdata_q[55:20] + {4'd0, first_sum};
-    if (first_max > rdata_q[19:0]) begin
-      merged_q[19:0] <= first_max;
+    merged_region <= pending_region;
+    merged_q[56] <= rdata_q[56] | pending_covered;
+    merged_q[55:20] <= rdata_q[55:20] + {4'd0, pending_sum};
+    if (pending_max > rdata_q[19:0]) begin
+      merged_q[19:0] <= pending_max;
     end else begin
       merged_q[19:0] <= rdata_q[19:0];
+    end
+  end
+
+  // Window bank and the rows of the frame it holds
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_bank <= 1'b0;
+      stats_rows <= '0;
+    end else if (gain_start) begin
+      window_bank <= write_bank;
+      stats_rows <= row_written;
     end
   end
 
@@ -445,8 +461,8 @@ module hoc_stats (
   logic [1:0] gain_pipe;
   logic [1:0] window_pipe;
 
-  assign gain_rd_grant = gain_rd_req & ~writer_slot;
-  assign window_grant = stats_rd_req & ~writer_slot & ~gain_rd_req & ~(|window_pipe);
+  assign gain_rd_grant = gain_rd_req & ~writer_busy;
+  assign window_grant = stats_rd_req & ~writer_busy & ~gain_rd_req & ~(|window_pipe);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -456,36 +472,31 @@ module hoc_stats (
     end else begin
       gain_pipe <= {gain_pipe[0], gain_rd_grant};
       window_pipe <= {window_pipe[0], window_grant};
-      read_issued <= writer_read | gain_rd_grant | window_grant;
+      read_issued <= rmw_issue | gain_rd_grant | window_grant;
     end
   end
 
-  // Window reads see the bank of the frame finished last
   always_comb begin
-    ram_ce = 1'b1;
-    ram_we = 1'b0;
-    ram_wdata = '0;
-    if (writer == WRITER_WRITE) begin
-      ram_we = 1'b1;
-      ram_addr = first_addr;
+    ram_ce = writer_busy | gain_rd_grant | window_grant;
+    ram_we = write_due | fresh_issue;
+    ram_wdata = {7'd0, first_covered, 4'd0, first_sum, first_max};
+    if (write_due) begin
+      ram_addr = {write_bank, merged_region};
       ram_wdata = {7'd0, merged_q};
-    end else if (writer_slot) begin
-      ram_we = writer_write;
-      ram_addr = first_addr;
-      ram_wdata = {7'd0, first_covered, 4'd0, first_sum, first_max};
-    end else if (gain_rd_grant) begin
-      ram_addr = {flags_bank, gain_rd_region};
+    end else if (writer_busy) begin
+      ram_addr = {write_bank, first_region};
+    end else if (gain_rd_req) begin
+      ram_addr = {window_bank, gain_rd_region};
     end else begin
-      ram_ce = window_grant;
-      ram_addr = {~flags_bank, stats_rd_region};
+      ram_addr = {window_bank, stats_rd_region};
     end
   end
 
   assign gain_rd_valid = gain_pipe[1];
-  assign gain_rd_data = rdata_q;
+  assign gain_rd_data = {7'd0, rdata_q};
   assign stats_rd_done = window_pipe[1];
-  assign stats_rd_data = rdata_q;
+  assign stats_rd_data = {7'd0, rdata_q};
 
-  assign stats_idle = ~st_valid & ~valid1 & ~valid2 & ~open_q & ~(|queue_valid) & (writer == WRITER_IDLE);
+  assign stats_idle = ~st_valid & ~valid1 & ~valid2 & ~open_q & ~(|queue_valid) & ~(|issued_q);
 
 endmodule

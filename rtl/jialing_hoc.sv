@@ -460,18 +460,17 @@ module jialing_hoc (
   );
 
   // Statistics and gain
-  logic        stats_ram_ce;
-  logic        stats_ram_we;
-  logic [7:0]  stats_ram_addr;
-  logic [63:0] stats_ram_wdata;
-  logic [63:0] stats_ram_rdata;
-  logic        gain_rd_req;
-  logic [6:0]  gain_rd_region;
-  logic        gain_rd_grant;
-  logic        gain_rd_valid;
-  logic [63:0] gain_rd_data;
-  logic [7:0]  row_flags;
-  logic [31:0] row_last_col;
+  logic         stats_ram_ce;
+  logic         stats_ram_we;
+  logic [7:0]   stats_ram_addr;
+  logic [63:0]  stats_ram_wdata;
+  logic [63:0]  stats_ram_rdata;
+  logic         gain_rd_req;
+  logic [6:0]   gain_rd_region;
+  logic         gain_rd_grant;
+  logic         gain_rd_valid;
+  logic [63:0]  gain_rd_data;
+  logic [127:0] region_written;
 
   hoc_stats u_stats (
     .clk               (core_clk),
@@ -482,7 +481,10 @@ module jialing_hoc (
     .st_y              (st_y),
     .st_video          (st_video),
     .st_covered        (st_covered),
+    .take              (take),
+    .take_eol          (take_eol),
     .stats_frame_start (stats_frame_start),
+    .gain_start        (gain_start),
     .act_region_w      (act_region_w),
     .act_region_h      (act_region_h),
     .ram_ce            (stats_ram_ce),
@@ -500,8 +502,7 @@ module jialing_hoc (
     .stats_rd_done     (stats_rd_done),
     .stats_rd_data     (stats_rd_data),
     .stats_idle        (stats_idle),
-    .row_flags         (row_flags),
-    .row_last_col      (row_last_col),
+    .region_written    (region_written),
     .stats_rows        (stats_rows)
   );
 
@@ -525,8 +526,7 @@ module jialing_hoc (
     .gain_rd_grant   (gain_rd_grant),
     .gain_rd_valid   (gain_rd_valid),
     .gain_rd_data    (gain_rd_data),
-    .row_flags       (row_flags),
-    .row_last_col    (row_last_col),
+    .region_written  (region_written),
     .act_gain_knots  (act_gain_knots),
     .act_gain_filter (act_gain_filter),
     .act_gain_recip  (act_gain_recip),

@@ -2,7 +2,7 @@
 
 set hoc_root $::env(HOC_ROOT)
 set hoc_platform $::env(FLOW_HOME)/platforms/asap7
-set hoc_sdc $hoc_root/constraints/jialing_hoc_func.sdc
+set hoc_sdc [expr {[info exists ::env(HOC_SDC)] ? $::env(HOC_SDC) : "$hoc_root/constraints/jialing_hoc_func.sdc"}]
 source $hoc_root/flow/scripts/checks.tcl
 
 # Slow corner only. LVT comes first, so its units and its flops lead.
@@ -19,7 +19,7 @@ proc hoc_read_libraries {} {
 }
 
 proc hoc_set_dont_use {} {
-  # Slivers and DFFHQx4, which has no scan twin
+  # Slivers, DFFHQx4, which has no scan twin, and the plain flops that scan replaces
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFHQN*_ASAP7_75t_*}
 }
 

@@ -1,5 +1,6 @@
 # Picture of the placed jialing_hoc
-# The GUI stays open after an error in its script, so every failure ends the session here.
+# The GUI stays open after an error in its script, so every failure ends the session here. It leaves
+# out cells below about a pixel, so we draw at 0.15 um a pixel and scale the picture down afterwards.
 if {[catch {
   read_db $::env(HOC_INPUT)
   foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Scale\ bar} {
@@ -7,7 +8,12 @@ if {[catch {
   }
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 800 $::env(HOC_IMAGE)
+  set width [expr {double([$die xMax]) / $dbu}]
+  set height [expr {double([$die yMax]) / $dbu}]
+  set full [file rootname $::env(HOC_IMAGE)]_full.png
+  save_image -area [list 0 0 $width $height] -resolution 0.15 $full
+  exec convert $full -resize 800x -colors 64 $::env(HOC_IMAGE)
+  file delete $full
 } message]} {
   puts "Error: $message"
   exit 1

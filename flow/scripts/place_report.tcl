@@ -14,12 +14,12 @@ report_tns > $reports/tns.rpt
 report_worst_slack -max > $reports/worst_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 foreach group {core_clk fabric_clk {path delay}} {
-  set ends [find_timing_paths -path_group $group -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   set total 0.0
   foreach end $ends {
     set total [expr {$total + [get_property $end slack]}]
   }
-  set worst [lindex [find_timing_paths -path_group $group -path_delay max -group_path_count 1] 0]
+  set worst [lindex [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1] 0]
   if {$worst eq ""} {
     puts $summary [format "%-12s no paths" $group]
     continue
