@@ -227,14 +227,16 @@ The graphics path runs beside it at one pixel per cycle, decoupled by the graphi
      - pixel register with position tags
    * - G3 to G6
      - ``LINEAR`` curve: segment, read, multiply, add
-   * - G7, G8
-     - matrix multiplies (each coefficient in two 7-bit halves, then the halves combined)
+   * - G7
+     - matrix partial products, carry-save adders (42 rows to 6)
+   * - G8
+     - carry-save adders to a sum and a carry word
    * - G9
-     - matrix sum, round, saturate
+     - matrix add, round, saturate
    * - G10
-     - gain multiply
+     - gain partial products and carry-save adders
    * - G11
-     - gain round, saturate; written to the graphics queue
+     - gain add, round, saturate; written to the graphics queue
 
 The counts of graphics stages are the implementation's, and nothing outside the graphics path depends
 on them. Every register of a stage other than a port register is clock gated on the stage's valid bit.
@@ -274,6 +276,14 @@ start arrives while the reader is still looking for one after a release is taken
 progress, and its lines meet the video lines of the same number, since the reader skips the lines that
 the video has passed. The next release then looks for the following start of frame, so one graphics
 frame that is absent or late costs at most the frame in progress.
+
+In the implementation the reader skips a word when its first pixel is less than 16 positions ahead of
+the next video pixel on the same line, and a reader whose line is behind jumps a whole marker (to the
+end of its line, or to the next start of frame after a release) in one cycle. At a release the whole
+queue is emptied. At an early start the queue keeps its old-frame entries until the first video pixel
+of the new frame reaches the compare, so the old frame's last pixels still in V1 to V3 meet their
+graphics, and then drops all of them at once. Pixels that the reader issued for the old frame tag are
+dropped when they arrive.
 
 Which pixels around a lag are blended transparent depends on timing. The specification guarantees that
 every output pixel is either the pixel composed with its own graphics pixel or the video pixel composed
@@ -400,6 +410,13 @@ applies to the next frame. The frame sequence (``hoc_frame_seq``) runs in every 
    pixel 0. ``s_video_tready`` rises when the graphics queue is full, or 32 cycles after release if the
    graphics have not arrived. In ``BYPASS`` it rises in the cycle after ``BOUNDARY``.
 7. The start-of-frame beat is then taken with the new settings in place and has the normal latency.
+
+In the implementation ``s_video_tready`` rises in the cycle after the queue reports full, or in the
+32nd cycle after the release cycle, and in ``BYPASS`` two cycles after ``BOUNDARY``, so at most four
+cycles after the start-of-frame beat is presented. A beat dropped in ``WAIT`` is taken within three
+cycles of being presented. The frame tag toggles on the edge that enters ``BOUNDARY`` and on the edge
+that takes an early start-of-frame beat. The queue is full 30 cycles after release when the graphics
+are waiting in the line buffer.
 
 After a core reset the sequence is in ``WAIT`` with every register at its reset value, so ``BYPASS`` is
 set. Software leaves bypass by programming the curves and settings, clearing ``CONTROL.BYPASS`` and

@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import curves
 from hoc_model import (DROPPED, ENCODE, LINEAR, PQ, STAGE_REGISTERS, UNDERFLOW, Assignment,
                        GraphicsFrame, HocModel, ScenarioError, UnknownEntry, join_gfx, join_video,
-                       register_offset)
+                       pixels_word, register_offset)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -275,6 +275,8 @@ class Generator:
             self.frame(step)
         elif "wait_video" in step:
             self.wait_video(step["wait_video"])
+        elif "stray_words" in step:
+            self.stray_words(step)
         elif "sent" in step:
             self.program.append("SENT")
         elif "settle" in step:
@@ -530,6 +532,25 @@ class Generator:
             if end >= chunk.count - 1:
                 tail = max(tail, 4 * (len(words) - word))
         return gates, raster, tail
+
+    def stray_words(self, step):
+        """Words without start of frame, which the reader discards while it looks for one.
+
+        Only the last word is marked, with end of line. The model never sees them.
+        """
+        frame = self.model.frame
+        if (self.flight is None or frame is None or frame.settings.bypass
+                or not self.model.reader_waiting):
+            raise ScenarioError("stray_words must follow a composed frame step without graphics")
+        count = number(step["stray_words"])
+        if count < 1:
+            raise ScenarioError("stray_words needs at least one word")
+        pixels = gfx_source(step.get("pixels", {"random": 1}), 4 * count)
+        for index in range(count):
+            data = pixels_word(pixels[4 * index:4 * index + 4])
+            self.gfx.append("%032x 0 %d %x" % (data, int(index == count - 1), self.gate_floor))
+        self.program.append("GFX %x" % count)
+        self.gfx_insert = len(self.program)
 
     def wait_video(self, position):
         chunk = self.last_chunk

@@ -32,6 +32,11 @@ set hold [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
 puts $summary [format "%-12s worst hold %.1f ps, from %s to %s (before the clock tree)" all [get_property $hold slack] \
                  [get_full_name [get_property $hold startpoint]] [get_full_name [get_property $hold endpoint]]]
 
+set handle [open $reports/electrical.rpt]
+set violations [regexp -all -line {VIOLATED} [read $handle]]
+close $handle
+puts $summary "electrical   $violations slew, capacitance and fanout violations at pins"
+
 # area over the L
 set counts {}
 set cell_area 0.0

@@ -15,7 +15,11 @@ foreach port {scan_mode scan_en} {
   }
 }
 
+# Case analysis holds scan_en at 0, and the repair leaves constant nets alone. Its fan-out to every scan
+# flop and clock gate is timed in shift, so the net is repaired here with the case lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 hoc_global_connect
