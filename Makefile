@@ -6,7 +6,7 @@ CONFIG := signoff/jialing_hoc.toml
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test bench mutants coverage ci signoff clean
+.PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report clean
 
 all: place
 
@@ -28,6 +28,37 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff_coverage
 
 -include flow/flow.mk
+
+# The committed vectors must be what the model makes of the committed scenarios.
+cases-check:
+	rm -rf build/cases_check && mkdir -p build/cases_check
+	$(PYTHON) model/gen_cases.py --out build/cases_check $(CASE_SPECS)
+	@for spec in $(CASE_SPECS); do \
+		name=$$(basename $$spec .json); \
+		diff -r -q tests/cases/$$name build/cases_check/$$name || { echo "cases-check: tests/cases/$$name is stale, run make cases"; exit 1; }; \
+	done
+	@echo "cases-check: $(words $(CASE_SPECS)) cases match the model"
+
+curve-file-report: place
+	env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_PLACED_ODB) HOC_REPORT=build/place/reports/curve_file.txt \
+		openroad -exit -no_init -threads $(THREADS) -log build/place/reports/curve_file.log scripts/curve_file_report.tcl
+	@cat build/place/reports/curve_file.txt
+
+# The test command. Bench and mutants run beside the flow, which stops after global placement.
+HOC_GLOBAL_ODB := build/place/3_1_global_place.odb
+ci:
+	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	@echo "ci: 5 passed, 0 failed"
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff_function
+
+ci-flow: global-place
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_GLOBAL_ODB) --out build/signoff_early
+	env HOC_ROOT=$(CURDIR) HOC_PLACED_DB=$(CURDIR)/$(HOC_GLOBAL_ODB) HOC_CHECK_REPORT=build/flow/check_floorplan.txt \
+		openroad -exit -no_init -threads $(THREADS) -log build/flow/check_floorplan.log scripts/check_floorplan.tcl
 
 clean:
 	rm -rf build/*

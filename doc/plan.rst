@@ -35,7 +35,9 @@ Clocks, modes and resets
 
 There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``, both clock ports
 carry the tester's 10 ns shift clock, ``scan_mode`` is 1 and ``scan_en`` is a timed input on that clock.
-Capture runs at functional speed and is covered by ``func`` timing.
+Capture runs at functional speed and is covered by ``func`` timing. In ``shift`` the functional ports
+keep their ``func`` budgets, and ``scan_in``, ``scan_out`` and ``scan_en`` have 4 ns of the 10 ns shift
+period outside the block at each end.
 
 Each domain has an asynchronous active-low reset, ``core_rst_n`` and ``fabric_rst_n``. Each goes
 through a two-stage synchronizer (``hoc_reset_sync``), and every other flop uses the synchronized reset

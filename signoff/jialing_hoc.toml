@@ -28,3 +28,36 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched by the layout scripts after synthesis"
+
+# Port budgets in the shift mode, which the locked limits give for func only. The functional ports
+# keep their func budgets, and the test ports have 4 ns of the 10 ns shift period at each end, as the
+# block plan states.
+[[timing.port]]
+name = ["s_video_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["s_gfx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["m_video_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.311]
+output_ns = [0.0, 0.311]
+
+[[timing.port]]
+name = ["ahb_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 1.375]
+output_ns = [0.0, 1.375]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,133 @@
+=====================================
+Jialing-HOC floorplan and clocking
+=====================================
+
+The block is an L: a bounding rectangle of 1.4 wide for 1 high whose northeast corner, 40% of the width
+by 45% of the height, is held by the display encoder's hard macro. Video and AHB-Lite enter on the west
+edge, graphics on the south edge, and the composed output leaves on the notch's two inner edges. The
+flow scripts under ``flow/scripts/`` build all of it by query from the synthesized netlist, and the
+figures below are the ones that the floorplan stage printed for the trial synthesis at
+``CURVE_ENTRIES = 40`` (commit ``53f84c6``, run P2 in ``runs/``).
+
+Outline
+=======
+
+The L's area is set by 53% utilization of standard cells and macros over the L, not over the bounding
+rectangle. Synthesis gave 10,219 um2 of standard cells, and the five SRAMs are 6,320 um2
+(four of 16.72 x 84 um and one of 16.72 x 42 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - L area
+     - (10,219 + 6,320) / 0.53
+     - 31,207 um2 (31,307 after rounding to rows and sites)
+   * - bounding area
+     - L area / (1 - 0.40 x 0.45), since the notch takes 18%
+     - 38,057 um2
+   * - height
+     - sqrt(bounding area / 1.4)
+     - 167.4 um
+   * - width
+     - 1.4 x height
+     - 234.4 um
+   * - notch
+     - 40% of the width by 45% of the height, at the northeast corner
+     - 93.7 x 75.3 um
+   * - utilization at the floorplan
+     - cells and macros over the L
+     - 52.8%
+
+The notch is held out of the block by removing the rows there and by hard placement and routing
+blockages on every signal layer, and no pin is placed on it. The core is 1.08 um inside the outline.
+
+Macros
+======
+
+The four line buffer SRAMs stand upright in the southwest corner, flush with the west and south core
+edges. At 84 um they do not fit in the arm east of the west part, which is about 92 um high but carries
+the graphics and the hub, so they stay in the west part and leave the way from the south edge to the
+hub open. They stand in two pairs. Each pair faces one shared channel of 10 um with its pins (all on the
+macro's left edge, on M4), and the pairs are mirrored so that the pin ends meet in the channel. The
+channel holds the write fan-out, the read registers and room for hold buffers.
+
+The statistics SRAM is turned on its side at the north edge, 25 um in from the west edge, so that its
+pins face south into the statistics logic and the west edge above the line buffer stays free for pins.
+Its clock pin is moved onto an M5 track. Every SRAM has a 1 um halo.
+
+The hub
+=======
+
+The hub is the area around the notch's inner corner. It holds the curve file, the blend, the PQ encode
+and the output FIFO, and it wraps the corner with one leg in the west part and one in the arm, so that
+the curve file's slices run along both legs. From the trial synthesis its cells take 3,436 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cell area (um2)
+   * - curve file (40 entries)
+     - 1,860
+   * - blend
+     - 690
+   * - PQ encode (three segment addresses and interpolators)
+     - 471
+   * - output FIFO
+     - 269
+   * - bypass line
+     - 146
+   * - total
+     - 3,436
+
+At the block's 53% these need about 6,500 um2, for example an L whose legs are 40 um wide and 80 um
+long on each side of the corner. The arm alone, south of the notch, is 93.7 x 92.1 um (8,630 um2), so
+the hub's arm leg takes less than half of it and leaves the rest to the graphics path. The placed
+density and congestion of the hub are in the run records.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+   * - west, above the line buffer, north to south
+     - AHB-Lite and ``irq``, ``fabric_clk`` and ``fabric_rst_n``, test ports, ``core_clk`` and
+       ``core_rst_n``, video in
+   * - south, east of the line buffer
+     - graphics data next to the line buffer, handshake to the east
+   * - notch, west inner edge then south inner edge
+     - video out in the encoder's pin order, written by the pin stage to
+       ``jialing_hoc.m_video_order.csv`` for the hand-off
+
+Power grid
+==========
+
+Rails on M1 and M2 follow the rows. Straps on M5 (0.12 um, 5.4 um pitch) and M6 (0.288 um, 5.4 um
+pitch) are as on the stock platform. Sparse M7 straps (0.544 um, 21.6 um pitch) carry the supplies up
+to M8 and M9 (1.6 um, 21.6 um pitch), and the block's supply pins are the M9 straps. Via arrays between
+M6 and M7 and between M8 and M9 keep the cut pitch that the rule deck asks for. The line buffer SRAMs'
+M4 supply bars meet the M5 straps, and the turned statistics SRAM is reached from M6. Signals use M1
+to M7 only.
+
+Clock
+=====
+
+The clock trees are the next stage of the flow and have not been built yet. The plan for them:
+``core_clk`` enters on the west edge, and the tree's trunk runs from the port to the centre of the
+hub, which holds the densest group of registers. The SRAM clock pins are hung on the register tree
+after it is built, not on a tree of their own. Port registers (V0, the output register, the graphics
+input skid and the AHB-Lite front end) are not clock gated, so their clock arrivals stay near the
+tree's mean. ``fabric_clk`` drives only the AHB-Lite front end near the west edge.
+
+Scan
+====
+
+Every flop is mapped to a plain D flop in synthesis and swapped for ``SDFH`` by the project's own
+database script after the floorplan, with ``SE`` on ``scan_en``. Chain 0 holds the fabric domain and
+chains 1 to 7 the core domain.

@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+One row per flow run that decided something, failed ones too. Each has a record beside this file.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the locked uncertainty and scan flops,
+before the clock tree. Overflow is global-routing overflow after placement. DRC is not run before
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - ``c003480`` (graphics path of 10:05)
+     - placement
+     - -109.1
+     - -7,238
+     - not judged
+     - none
+     - not run
+     - 12,005
+     - ``p1_trial_placement.rst``
+   * - P2
+     - ``53f84c6``
+     - placement
+     - +9.8
+     - 0
+     - not judged
+     - none
+     - not run
+     - 10,930
+     - ``p2_placement_40.rst``

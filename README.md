@@ -1,0 +1,83 @@
+# Jialing-HOC
+
+Jialing-HOC is the HDR graphics overlay composer of a 4K set-top SoC's display path, built as one flat
+ASAP7 hard macro, `jialing_hoc`, for 1.125 GHz. Video arrives as 12-bit PQ R'G'B' over AXI4-Stream,
+graphics as premultiplied 8-bit sRGB RGBA in 128-bit bursts from the fetch engine, and the block blends
+the two in 20-bit linear light and re-encodes the result to PQ for the display encoder, one pixel per
+cycle with a fixed latency of 13 cycles. Control is AHB-Lite on a 400 MHz fabric clock. The outline is an
+L around the encoder's hard macro, with four line buffer SRAMs and one statistics SRAM.
+
+![Placed trial (run P2)](doc/images/jialing_hoc_placed.png)
+
+The placed trial of run P2: line buffer SRAMs in the southwest corner, the statistics SRAM at the north
+edge, the encoder's notch at the northeast.
+
+## Status
+
+Figures come from commit `53f84c6` (RTL, flow and bench as measured), with the bench and mutation
+figures rerun on commit `44f2e87`. The design is **not signed off**: it has been placed, not yet given
+clock trees or routed, and no whole `signoff run` has been made.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | +9.8 ps placed, ideal clocks | run P2 |
+| fabric clock, setup at SS | 2.5 ns, slack >= 0 | +827 ps placed, ideal clocks | run P2 |
+| throughput | >= 1,000 pixels per kcycle | 1,000 | bench `workload` |
+| latency, input to output | <= 16 cycles | 13 | bench `workload` |
+| cells | about 48,000 (estimate) | 75,523 at synthesis, 76,966 placed | run P2 |
+| SLVT share | <= 35% | 23.3% placed | run P2 |
+| starting utilization | 53% | 52.8% at the floorplan, 55.1% placed | run P2 |
+| curve file (register file) | report area and read slack | 1,930.6 um2, +70.7 ps placed | run P2 |
+| bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
+| hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
+| static IR drop | <= 3% per rail | not measured | |
+| signal layers | M1 to M7 | set in the flow, not routed yet | |
+| DRC, LVS, antennas | clean | not run (not routed) | |
+| coverage | 90% lines and branches | not measured | |
+
+The cell count is 57% above the plan's estimate of 48,000 with the sizing parameter `CURVE_ENTRIES` at
+40, the smallest count that holds the three standard curves (32 cannot, see the block plan). The
+synthesis at 48 entries gave 79,575 cells. The larger units are the BT.709-to-BT.2020 matrix (14,815
+cells, nine 20 x 14 products), the curve file (13,512) and the graphics gain and blend (about 5,500
+each). The design is neither padded nor cut to meet the estimate.
+
+Open items: clock trees, routing, GDS and the whole sign-off run; buffering of the scan enable net
+(its slew is over the limit after placement); scan chain stitching and the scan shift simulation;
+coverage; the four-state simulation of control outputs after reset. Pending rows stand in
+`signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | block plan (the specification), interface specification, floorplan and clocking, design review, curve error table |
+| `rtl/` | SystemVerilog, one module a file |
+| `model/` | bit-exact reference model, standard curve tables, vector generator |
+| `tb/` | self-checking top-level testbench and the project's models of the SRAM and clock gate cells |
+| `tests/cases/` | bench scenarios and the vectors that `model/gen_cases.py` generates from them |
+| `tests/unit/` | unit checks of the division by 255 |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/`, `scripts/` | ORFS synthesis settings, the project's floorplan and placement stages, checks |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `runs/` | run table and run records |
+
+## Tools
+
+The flow uses the machine's OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Yosys with
+`read_slang`, Verilator 5, KLayout and Python 3. Sign-off is the installed `signoff` command, and only its
+`SIGNOFF PASS` counts as signed off. `.ci/run` installs the Debian packages that the scripts use and
+checks that the tools are present.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: vectors against the model, model self-test, `signoff run --only lock,design,bench,mutants`, synthesis and the flow through global placement, `signoff run --early` on that database, and the floorplan check |
+| `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
+| `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
+| `make place-report` | synthesis, floorplan, placement and the placed reports under `build/place/reports` |
+| `make curve-file-report` | area and worst read-path slack of the curve file on the placed database |
+
+`build/` is the only folder that the flow writes, and every result in it is rebuilt from committed
+files. A stage reruns when the content of its inputs changes.
