@@ -53,7 +53,7 @@ ci:
 	@echo "ci: 5 passed, 0 failed"
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff_function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
 ci-flow: global-place
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_GLOBAL_ODB) --out build/signoff_early

@@ -640,6 +640,17 @@ instances are ``u_linebuf_bank0`` to ``u_linebuf_bank3`` and ``u_stats_ram`` at 
      - either
      - wrappers of the clock gate cell, synchronizers and SRAM macros
 
+Size
+====
+
+The plan's estimate was 48,000 cells with 48 curve entries. The trial synthesis through ORFS gave
+79,575 cells at 48 entries and 77,070 at 40 (run P1), and the RTL at 40 entries with the pipelined
+graphics multiplies gave 75,523 cells and 10,219 um2 (run P2). Each entry costs about 300 cells. The
+count nearest the estimate that still holds the three standard curves is 40, so ``CURVE_ENTRIES`` is
+40. The block is 57% above the estimate with it. The largest units are the BT.709-to-BT.2020 matrix
+(14,815 cells), the curve file (13,512), the graphics gain (5,505), the blend (5,348) and the
+statistics (4,820).
+
 Floorplan
 =========
 

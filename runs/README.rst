@@ -40,3 +40,13 @@ routing.
      - not run
      - 10,930
      - ``p2_placement_40.rst``
+   * - P3
+     - ``9bb0f45``
+     - placement
+     - +10.0
+     - 0
+     - not judged
+     - none
+     - not run
+     - 11,006
+     - ``p3_scan_enable.rst``

@@ -430,9 +430,9 @@ proc check_scan {block stage} {
   }
 }
 
-# through buffers only
+# Through buffers only. The repaired scan enable runs through up to about 25 of them.
 proc driven_by_port {net port} {
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1

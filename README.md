@@ -7,26 +7,26 @@ the two in 20-bit linear light and re-encodes the result to PQ for the display e
 cycle with a fixed latency of 13 cycles. Control is AHB-Lite on a 400 MHz fabric clock. The outline is an
 L around the encoder's hard macro, with four line buffer SRAMs and one statistics SRAM.
 
-![Placed trial (run P2)](doc/images/jialing_hoc_placed.png)
+![Placed trial (run P3)](doc/images/jialing_hoc_placed.png)
 
-The placed trial of run P2: line buffer SRAMs in the southwest corner, the statistics SRAM at the north
+The placed trial of run P3: line buffer SRAMs in the southwest corner, the statistics SRAM at the north
 edge, the encoder's notch at the northeast.
 
 ## Status
 
-Figures come from commit `53f84c6` (RTL, flow and bench as measured), with the bench and mutation
-figures rerun on commit `44f2e87`. The design is **not signed off**: it has been placed, not yet given
+Placement figures come from run P3 (the RTL of commit `53f84c6` with the flow of commit `9bb0f45`), and
+the bench, coverage and mutation figures from commit `9bb0f45`. The design is **not signed off**: it has been placed, not yet given
 clock trees or routed, and no whole `signoff run` has been made.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | +9.8 ps placed, ideal clocks | run P2 |
-| fabric clock, setup at SS | 2.5 ns, slack >= 0 | +827 ps placed, ideal clocks | run P2 |
+| core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | +10.0 ps placed, ideal clocks | run P3 |
+| fabric clock, setup at SS | 2.5 ns, slack >= 0 | +827 ps placed, ideal clocks | run P3 |
 | throughput | >= 1,000 pixels per kcycle | 1,000 | bench `workload` |
 | latency, input to output | <= 16 cycles | 13 | bench `workload` |
-| cells | about 48,000 (estimate) | 75,523 at synthesis, 76,966 placed | run P2 |
-| SLVT share | <= 35% | 23.3% placed | run P2 |
-| starting utilization | 53% | 52.8% at the floorplan, 55.1% placed | run P2 |
+| cells | about 48,000 (estimate) | 75,523 at synthesis, 77,152 placed | run P3 |
+| SLVT share | <= 35% | 23.2% placed | run P3 |
+| starting utilization | 53% | 52.8% at the floorplan, 55.3% placed | run P3 |
 | curve file (register file) | report area and read slack | 1,930.6 um2, +70.7 ps placed | run P2 |
 | bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
@@ -34,7 +34,7 @@ clock trees or routed, and no whole `signoff run` has been made.
 | static IR drop | <= 3% per rail | not measured | |
 | signal layers | M1 to M7 | set in the flow, not routed yet | |
 | DRC, LVS, antennas | clean | not run (not routed) | |
-| coverage | 90% lines and branches | not measured | |
+| coverage | 90% lines and branches | 96.9% lines, 95.7% branches | `signoff run --only coverage` |
 
 The cell count is 57% above the plan's estimate of 48,000 with the sizing parameter `CURVE_ENTRIES` at
 40, the smallest count that holds the three standard curves (32 cannot, see the block plan). The
@@ -42,9 +42,11 @@ synthesis at 48 entries gave 79,575 cells. The larger units are the BT.709-to-BT
 cells, nine 20 x 14 products), the curve file (13,512) and the graphics gain and blend (about 5,500
 each). The design is neither padded nor cut to meet the estimate.
 
-Open items: clock trees, routing, GDS and the whole sign-off run; buffering of the scan enable net
-(its slew is over the limit after placement); scan chain stitching and the scan shift simulation;
-coverage; the four-state simulation of control outputs after reset. Pending rows stand in
+Open items: clock trees, routing, GDS and the whole sign-off run; a planned tree for the scan enable
+(the repair meets its slew limit with chains of buffers); scan chain stitching and the scan shift simulation;
+the four-state simulation of control outputs after reset. Coverage passes its bars, but no run drives
+a saturating matrix, gain or mean result, an index past the last curve entry or a segment shift above
+the input width (`build/signoff_function/coverage/uncovered.txt` lists all 19 places). Pending rows stand in
 `signoff/pending`.
 
 ## Layout of the repository
@@ -73,7 +75,7 @@ checks that the tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against the model, model self-test, `signoff run --only lock,design,bench,mutants`, synthesis and the flow through global placement, `signoff run --early` on that database, and the floorplan check |
+| `make ci` | the test command: vectors against the model, model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through global placement, `signoff run --early` on that database, and the floorplan check |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, placement and the placed reports under `build/place/reports` |
