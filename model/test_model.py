@@ -257,6 +257,26 @@ class GainUnit(unittest.TestCase):
         self.assertEqual(hoc.gain_filter(0x123456, 0x2000, 256), 0x200000)
         self.assertEqual(hoc.gain_filter(0x123456, 0x2000, 300), 0x200000)
 
+    def test_saturated_mean_and_top_state(self):
+        top = 0xFFFF << 8
+        knots = [0x1000] * 7 + [0xF000, 0xFFFF]
+        self.assertEqual(hoc.gain_update(0x17CB00, 5073581, 0xFFFFFF, knots, 0x1FF),
+                         (0xFFFFF, 0xFFFF, top, 0xFFFF))
+
+    def test_state_never_passes_top(self):
+        # The state starts at 1.0 and every update is a rounded mean of the state and a target of
+        # at most 0xFFFF << 8, so from reset it stays at or below that and the pending gain never
+        # rounds up to 0x10000.
+        top = 0xFFFF << 8
+        for a in range(257):
+            self.assertEqual(hoc.gain_filter(top, 0xFFFF, a), top)
+        rng = random.Random(8)
+        for _ in range(20000):
+            state = rng.randrange(top + 1)
+            new_state = hoc.gain_filter(state, rng.randrange(1 << 16), rng.randrange(512))
+            self.assertLessEqual(new_state, top)
+            self.assertLessEqual(hoc.rhu(new_state, 8), 0xFFFF)
+
 
 def composed_model(width=16, height=4, entries=48):
     model = hoc.HocModel(entries, start_slack=0)

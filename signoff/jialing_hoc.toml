@@ -61,3 +61,11 @@ name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The filter state is a rounded weighted mean of itself (at most 0xFFFF00 from its reset value of
+# 0x100000) and a target of at most 0xFFFF << 8, so it never exceeds 0xFFFF00 and the pending gain
+# never rounds up to 0x10000. The saturation is kept as a guard on that bound.
+[[coverage.exclude]]
+module = "hoc_gain_unit"
+text = ["pending_q <= pending_rounded[16]"]
+reason = "the filter state never exceeds 0xFFFF00, so the pending gain's saturation cannot be reached"

@@ -382,7 +382,7 @@ foreach iterm $enable_loads {
   lappend items [list {*}[hoc_scan_center $inst] [$inst getName]/[[$iterm getMTerm] getName]]
 }
 set level 0
-set group_size 40
+set group_size 24
 while {[llength $items] > 12} {
   set next {}
   set index 0

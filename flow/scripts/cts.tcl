@@ -1,0 +1,224 @@
+# Clock trees of jialing_hoc and timing repair with propagated clocks
+source $::env(HOC_ROOT)/flow/scripts/common.tcl
+hoc_load
+set block [hoc_block]
+set cells_before [llength [$block getInsts]]
+
+# The platform's clock wire is 51 ohm/um. The router puts clock nets on M4 to M7, so we estimate
+# them as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# They leave the clock until the register tree is built. On the port net, the tree builder would give
+# them a macro tree of their own and clock them well ahead of their flops.
+set core_port_net [[$block findBTerm core_clk] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $core_port_net} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq ""} {
+    error "SRAM [$inst getName] has no pin on core_clk"
+  }
+  lappend sram_pins $pin
+}
+foreach pin $sram_pins {
+  $pin disconnect
+}
+puts "SRAM clock pins taken off core_clk: [llength $sram_pins]"
+
+# core_clk trunk
+# The trunk runs from the port on the west edge to the centre of the curve file's registers, the
+# densest group in the hub at the notch's inner corner, with a buffer at least every 60 um. The tree
+# is built from its end.
+set trunk_cell BUFx12f_ASAP7_75t_L
+set trunk_step 60.0
+set sum_x 0.0
+set sum_y 0.0
+set hub_count 0
+foreach inst [$block getInsts] {
+  if {![string match u_curve_file/* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + [hoc_um $x]}]
+  set sum_y [expr {$sum_y + [hoc_um $y]}]
+  incr hub_count
+}
+if {!$hub_count} {
+  error "no clocked cells under u_curve_file"
+}
+set hub_x [expr {$sum_x / $hub_count}]
+set hub_y [expr {$sum_y / $hub_count}]
+
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set start_x [hoc_um [$core_box xMin]]
+set start_y [hoc_um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set trunk_length [expr {abs($hub_x - $start_x) + abs($hub_y - $start_y)}]
+set trunk_steps [expr {int(ceil($trunk_length / $trunk_step))}]
+puts [format "core_clk trunk: %.1f um from (%.1f, %.1f) to the hub at (%.1f, %.1f), %d buffers" \
+        $trunk_length $start_x $start_y $hub_x $hub_y [expr {$trunk_steps + 1}]]
+
+# insert_buffer marks its cells as timing cells and appends numbers to the names. The tree builder
+# skips a net that one of its own timing buffers drives, so the trunk's cells are netlist cells here.
+set net_name core_clk
+for {set step 0} {$step <= $trunk_steps} {incr step} {
+  set fraction [expr {double($step) / $trunk_steps}]
+  set x [expr {$start_x + ($hub_x - $start_x) * $fraction}]
+  set y [expr {$start_y + ($hub_y - $start_y) * $fraction}]
+  insert_buffer -net $net_name -buffer_cell $trunk_cell -location [list $x $y] \
+    -buffer_name core_clk_trunk_$step -net_name core_clk_trunk_$step
+  set load [lindex [[$block findNet $net_name] getITerms] 0]
+  set buffer [$load getInst]
+  set name [expr {$step == $trunk_steps ? "core_clk_hub" : "core_clk_trunk_$step"}]
+  $buffer rename $name
+  $buffer setSourceType NETLIST
+  set output [[$buffer findITerm Y] getNet]
+  $output rename $name
+  set net_name $name
+}
+set hub_net [$block findNet core_clk_hub]
+
+# trees
+# Non-default rules are left off the tree, since timing repair after the tree can stop with ODB-0445
+# where they are set.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
+  -apply_ndr none -repair_clock_nets
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own beside the register tree's leaf buffer nearest to its clock pin,
+# fed from the same net, so that it is clocked with that leaf's flops. Its 25 fF pin hung on the leaf
+# itself would slow the flops there.
+proc hoc_is_buffer {master} {
+  global hoc_buffer_kind
+  set name [$master getName]
+  if {![info exists hoc_buffer_kind($name)]} {
+    set cell [get_lib_cells -quiet */$name]
+    set hoc_buffer_kind($name) [expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}]
+  }
+  return $hoc_buffer_kind($name)
+}
+
+set leaves {}
+set pending [list $hub_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} continue
+    if {[hoc_is_buffer $master]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } else {
+      incr registers
+    }
+  }
+  if {$registers && $net ne $hub_net} {
+    lappend leaves $net
+  }
+}
+puts "register tree leaves of core_clk: [llength $leaves]"
+
+set sram_buffers {}
+foreach pin $sram_pins {
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [$best getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name [lindex [split [$sram getName] /] 0]_clock
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+  $buffer setSourceType TIMING
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend sram_buffers $buffer
+  puts [format "%s clocked by %s beside %s, %.1f um from its pin" [$sram getName] [$buffer getName] \
+          [$leaf_buffer getName] [hoc_um $best_distance]]
+}
+
+hoc_global_connect
+detailed_placement
+set cells_tree [llength [$block getInsts]]
+
+# Port budgets count from the registers' mean clock arrival. The constraints are read again with the
+# tree in place, so that each port delay gets a reference pin near that mean.
+set ::clock_tree_built 1
+hoc_read_sdc $hoc_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# setup and hold repair
+# The scan enable is lifted for hold, so that the shift paths along the chains are repaired too.
+set hold_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+hoc_global_connect
+detailed_placement
+check_placement -verbose
+hoc_check_supplies
+estimate_parasitics -placement
+
+# clock reports
+report_cts
+foreach clock {core_clk fabric_clk} {
+  report_clock_latency -clocks $clock
+  report_clock_skew -setup -clocks $clock
+  report_clock_skew -hold -clocks $clock
+}
+
+proc hoc_mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set core_registers [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"]
+set core_mean [hoc_mean_arrival $core_registers]
+foreach pin $sram_pins {
+  set sram_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  puts [format "%s clock arrival %.1f ps, slew %.1f ps, register mean %.1f ps" [get_full_name $sram_pin] \
+          [get_property $sram_pin arrival_max_rise] [get_property $sram_pin slew_max_rise] $core_mean]
+}
+
+# timing after repair
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set cells_after [llength [$block getInsts]]
+puts "cells: $cells_before before, [expr {$cells_tree - $cells_before}] added with the trees, [expr {$cells_after - $cells_tree}] by timing repair"
+hoc_write

@@ -34,7 +34,7 @@ clock trees or routed, and no whole `signoff run` has been made.
 | static IR drop | <= 3% per rail | not measured | |
 | signal layers | M1 to M7 | set in the flow, not routed yet | |
 | DRC, LVS, antennas | clean | not run (not routed) | |
-| coverage | 90% lines and branches | 96.9% lines, 95.7% branches | `signoff run --only coverage` |
+| coverage | 90% lines and branches | 97.2% lines, 97.3% branches, one exclusion with its reason | `signoff run --only coverage` |
 
 The cell count is 57% above the plan's estimate of 48,000 with the sizing parameter `CURVE_ENTRIES` at
 40, the smallest count that holds the three standard curves (32 cannot, see the block plan). The
@@ -44,9 +44,9 @@ each). The design is neither padded nor cut to meet the estimate.
 
 Open items: clock trees, routing, GDS and the whole sign-off run; a planned tree for the scan enable
 (the repair meets its slew limit with chains of buffers); scan chain stitching and the scan shift simulation;
-the four-state simulation of control outputs after reset. Coverage passes its bars, but no run drives
-a saturating matrix, gain or mean result, an index past the last curve entry or a segment shift above
-the input width (`build/signoff_function/coverage/uncovered.txt` lists all 19 places). Pending rows stand in
+the four-state simulation of control outputs after reset. Coverage passes its bars. The places that
+no run reaches are listed in `coverage/uncovered.txt` of the coverage run's folder; most are `default`
+arms of case statements and bridge states that only an aborted access reaches. Pending rows stand in
 `signoff/pending`.
 
 ## Layout of the repository
