@@ -45,8 +45,9 @@ each). The design is neither padded nor cut to meet the estimate.
 Open items: clock trees, routing, GDS and the whole sign-off run; a planned tree for the scan enable
 (the repair meets its slew limit with chains of buffers); scan chain stitching and the scan shift simulation;
 the four-state simulation of control outputs after reset. Coverage passes its bars. The places that
-no run reaches are listed in `coverage/uncovered.txt` of the coverage run's folder; most are `default`
-arms of case statements and bridge states that only an aborted access reaches. Pending rows stand in
+no run reaches are listed in `coverage/uncovered.txt` of the coverage run's folder: `default` arms of
+state machines, branches of the register bridge and the register bus, the statistics writer's second
+queue entry, and a few arms of the graphics reader and queue. Pending rows stand in
 `signoff/pending`.
 
 ## Layout of the repository
