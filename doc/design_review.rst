@@ -23,8 +23,8 @@ marked *open* has no passing test yet.
      - high
      - ``s_video_tready`` rises only when the queue is full, or 32 cycles after release. Queue entries
        carry their position, and the reader skips late words four pixels a cycle, so a lag closes.
-     - ``workload`` (graphics on every pixel, back-to-back frames, bit-exact), ``gfx_timing`` (a
-       burst delayed in mid-line, exact again within the line)
+     - ``workload`` (graphics on every pixel, back-to-back frames, bit-exact), ``graphics`` (a
+       burst held in mid-line, exact again later on the line)
    * - R2
      - A commit written in vertical blanking was copied at the end of the next frame, because the copy
        ran within 512 cycles of the last line and blanking lasts about 500,000 cycles at 2160p120.
@@ -39,21 +39,21 @@ marked *open* has no passing test yet.
      - medium
      - The hub is an L around the notch's inner corner, sized from the trial synthesis, with the file's
        slices along its legs.
-     - trial floorplan and placement (*Jialing-HOC floorplan and clocking*, hub area check; placed
-       density and congestion in the run record)
+     - trial floorplan and placement (*Jialing-HOC floorplan and clocking*, hub area check); runs P2
+       and P3, no global-route overflow. The hub's own density is not yet reported.
    * - R4
      - A 24-bit fixed-point entry could not hold the PQ-to-linear curve. Its top segment needs a 20-bit
        base and an 11-bit slope, its first segments slopes below 1/16 of a code.
      - medium
      - Shared-exponent entries: a 4-bit exponent, a 12-bit base mantissa and an 8-bit slope mantissa.
-     - worst error of each standard curve in the block plan; ``curves`` (full-scale and near-zero
+     - worst error of each standard curve in the block plan; ``commit`` (full-scale and near-zero
        codes through the standard tables)
    * - R5
      - A registered ready loaded high in the cycle before the synchronized reset arrived, so a beat was
        taken in the cycle that cleared the skid's valid bits and was lost.
      - medium
      - Each ready output is its register ANDed with the inverse of the synchronized reset.
-     - ``reset_core`` (core reset alone in mid-traffic on both input streams)
+     - ``core_reset`` (core reset alone in mid-traffic on both input streams)
    * - R6
      - A reader that counted accepted words could read word w in the cycle in which w's write lost the
        bank to that read, and get the word of the lap before.
@@ -67,7 +67,7 @@ marked *open* has no passing test yet.
      - medium
      - The fabric raises a request only while its synchronized acknowledge is low, and the core drops
        an access whose request has fallen and takes a new one only after seeing the request low.
-     - ``reset_fabric`` (fabric reset during a waiting statistics read, write in the first cycle after
+     - ``fabric_reset`` (fabric reset during a waiting statistics read, write in the first cycle after
        the reset, read back)
    * - R8
      - Clearing ``BYPASS`` in mid-frame after reset ran the rest of the frame on an unloaded curve copy,
@@ -75,7 +75,7 @@ marked *open* has no passing test yet.
      - medium
      - ``BYPASS`` is a per-frame register changed only by a commit at a start of frame. Row-written
        flags keep unwritten rows out of the gain, and the filter state is reset with the core.
-     - ``bypass_exit`` (leave bypass after reset from a random start state, bit-exact from the first
+     - ``core_reset`` (leave bypass after reset from a random start state, bit-exact from the first
        composed frame)
    * - R9
      - An early start of frame was held for the whole frame sequence, about 165 cycles, breaking the
@@ -83,21 +83,22 @@ marked *open* has no passing test yet.
      - medium
      - An early start keeps the normal latency, is flagged, restarts the line count, skips the gain
        update and leaves a commit pending. The row-written flags keep unreached rows out of the gain.
-     - ``early_sof`` (a short and a long frame, latency of every beat, flags, the next frame)
+     - ``frames`` (a short and a long frame, latency of every beat, flags, the next frame)
    * - R10
      - With the statistics SRAM in the northwest corner against the west edge, about 6 um of the upper
        west edge were left for 87 AHB-Lite pins on M4.
      - medium
      - The statistics SRAM stands about 25 um in from the west edge with its pins facing south, and all
        west pins sit above the line buffer.
-     - floorplan check in CI (pin sides, macro positions)
+     - ``scripts/check_floorplan.tcl`` in CI (pin sides, macro positions)
    * - R11
      - Eight chains of about 1,300 flops made 10,400 flops against about 9,000, the fabric domain has
        about 100, and ``scan_en`` was held constant in both modes, so no mode timed its fan-out.
      - low
      - Chain 0 holds the fabric domain and chains 1 to 7 the core domain. In ``shift``, ``scan_en`` is a
        timed input.
-     - scan shift simulation; ``signoff`` timing in ``shift`` (*open* until the chains are stitched)
+     - *open*: the scan shift simulation and ``signoff`` timing in ``shift`` wait for the chains to be
+       stitched; ``signoff run --early`` passes ``sdc`` and ``constrained`` in ``shift``
    * - R12
      - The per-frame registers were copied at every start of frame, and the curve shadow only with a
        pending commit. Software writing a new start entry, then the entries, then ``COMMIT`` across a
@@ -113,7 +114,7 @@ marked *open* has no passing test yet.
      - medium
      - Pixels carry a frame tag. At an early start the queue drops old-frame entries and returns their
        credits, and the compare at V4 drops any head of another frame.
-     - ``early_sof`` (early start with a full queue)
+     - ``frames`` (early start with old-frame pixels in the queue)
    * - R14
      - A normal start of frame only released the graphics path. After a core reset alone while the
        fetch engine was in mid-frame, the reader counted the rest of that graphics frame as line 0, so
@@ -121,13 +122,15 @@ marked *open* has no passing test yet.
      - medium
      - At every release the reader discards words up to the next word marked with start of frame and
        starts there at line 0, pixel 0. The line buffer keeps the markers beside the words.
-     - ``reset_core`` (graphics line 0 meets video line 0 after the reset)
+     - ``core_reset`` (graphics fetch cut in mid-frame by a core reset, graphics line 0 meets video
+       line 0 afterwards)
    * - R15
      - With no region covered by graphics, "the largest region mean" of an empty set was left open, and
        a maximum register starting at 0 would filter the gain towards that of a black scene.
      - medium
      - When no written region is covered, the filter state and the pending gain are held.
-     - ``gain`` (graphics absent for many frames, then shown; leaving bypass)
+     - ``graphics`` (three frames without graphics, over which the gain holds, then graphics again);
+       ``core_reset`` (first composed frame after bypass)
 
 The plan kept one rule that was questioned: the curve entry count is set from the trial synthesis
 count, within 32 to 64. Every entry is a curve segment that the three stages use, and the block plan

@@ -62,23 +62,30 @@ set trunk_steps [expr {int(ceil($trunk_length / $trunk_step))}]
 puts [format "core_clk trunk: %.1f um from (%.1f, %.1f) to the hub at (%.1f, %.1f), %d buffers" \
         $trunk_length $start_x $start_y $hub_x $hub_y [expr {$trunk_steps + 1}]]
 
-# insert_buffer marks its cells as timing cells and appends numbers to the names. The tree builder
-# skips a net that one of its own timing buffers drives, so the trunk's cells are netlist cells here.
-set net_name core_clk
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set trunk_input $core_port_net
 for {set step 0} {$step <= $trunk_steps} {incr step} {
   set fraction [expr {double($step) / $trunk_steps}]
   set x [expr {$start_x + ($hub_x - $start_x) * $fraction}]
   set y [expr {$start_y + ($hub_y - $start_y) * $fraction}]
-  insert_buffer -net $net_name -buffer_cell $trunk_cell -location [list $x $y] \
-    -buffer_name core_clk_trunk_$step -net_name core_clk_trunk_$step
-  set load [lindex [[$block findNet $net_name] getITerms] 0]
-  set buffer [$load getInst]
   set name [expr {$step == $trunk_steps ? "core_clk_hub" : "core_clk_trunk_$step"}]
-  $buffer rename $name
-  $buffer setSourceType NETLIST
-  set output [[$buffer findITerm Y] getNet]
-  $output rename $name
-  set net_name $name
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  $buffer setLocation [hoc_to_dbu $x] [hoc_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_input
+  [$buffer findITerm Y] connect $net
+  set trunk_input $net
+}
+
+# The port's loads move to the trunk's end. The netlist is flat below its modules, so the pins only
+# change nets.
+foreach iterm [$core_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "core_clk_trunk_0"} continue
+  $iterm disconnect
+  $iterm connect $trunk_input
 }
 set hub_net [$block findNet core_clk_hub]
 
@@ -194,9 +201,9 @@ estimate_parasitics -placement
 report_cts
 foreach clock {core_clk fabric_clk} {
   report_clock_latency -clocks $clock
-  report_clock_skew -setup -clocks $clock
-  report_clock_skew -hold -clocks $clock
 }
+report_clock_skew -setup
+report_clock_skew -hold
 
 proc hoc_mean_arrival {pins} {
   set total 0.0
