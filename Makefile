@@ -44,8 +44,9 @@ curve-file-report: place
 		openroad -exit -no_init -threads $(THREADS) -log build/place/reports/curve_file.log scripts/curve_file_report.tcl
 	@cat build/place/reports/curve_file.txt
 
-# The test command. Bench and mutants run beside the flow, which stops after global placement.
-HOC_GLOBAL_ODB := build/place/3_1_global_place.odb
+# The test command. Bench, coverage and mutants run beside the flow, which stops after placement.
+# Global placement alone is not legal, so the early sign-off and the floorplan check read the placed
+# database.
 ci:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory model-test
@@ -55,9 +56,9 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
-ci-flow: global-place
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_GLOBAL_ODB) --out build/signoff_early
-	env HOC_ROOT=$(CURDIR) HOC_PLACED_DB=$(CURDIR)/$(HOC_GLOBAL_ODB) HOC_CHECK_REPORT=build/flow/check_floorplan.txt \
+ci-flow: place
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_PLACED_ODB) --out build/signoff_early
+	env HOC_ROOT=$(CURDIR) HOC_CHECK_REPORT=build/flow/check_floorplan.txt \
 		openroad -exit -no_init -threads $(THREADS) -log build/flow/check_floorplan.log scripts/check_floorplan.tcl
 
 clean:

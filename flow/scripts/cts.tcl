@@ -31,10 +31,22 @@ foreach pin $sram_pins {
 }
 puts "SRAM clock pins taken off core_clk: [llength $sram_pins]"
 
+# Clock gates
+# The RTL's gates are the weakest ICG, which gave 240 ps of slew into the trees below them. The
+# stronger LVT gate has the same pins.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+  $inst swapMaster $gate_master
+  incr gate_count
+}
+puts "clock gates resized to ICGx4_ASAP7_75t_L: $gate_count"
+
 # core_clk trunk
 # The trunk runs from the port on the west edge to the centre of the curve file's registers, the
 # densest group in the hub at the notch's inner corner, with a buffer at least every 60 um. The tree
-# is built from its end.
+# builder puts its root buffers at the hub end.
 set trunk_cell BUFx12f_ASAP7_75t_L
 set trunk_step 60.0
 set sum_x 0.0
@@ -60,32 +72,31 @@ set start_y [hoc_um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set trunk_length [expr {abs($hub_x - $start_x) + abs($hub_y - $start_y)}]
 set trunk_steps [expr {int(ceil($trunk_length / $trunk_step))}]
 puts [format "core_clk trunk: %.1f um from (%.1f, %.1f) to the hub at (%.1f, %.1f), %d buffers" \
-        $trunk_length $start_x $start_y $hub_x $hub_y [expr {$trunk_steps + 1}]]
+        $trunk_length $start_x $start_y $hub_x $hub_y $trunk_steps]
 
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
-set trunk_input $core_port_net
-for {set step 0} {$step <= $trunk_steps} {incr step} {
+set trunk_net $core_port_net
+for {set step 0} {$step < $trunk_steps} {incr step} {
   set fraction [expr {double($step) / $trunk_steps}]
   set x [expr {$start_x + ($hub_x - $start_x) * $fraction}]
   set y [expr {$start_y + ($hub_y - $start_y) * $fraction}]
-  set name [expr {$step == $trunk_steps ? "core_clk_hub" : "core_clk_trunk_$step"}]
-  set buffer [odb::dbInst_create $block $trunk_master $name]
+  set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_$step]
   $buffer setLocation [hoc_to_dbu $x] [hoc_to_dbu $y]
   $buffer setPlacementStatus PLACED
+  set name [expr {$step == $trunk_steps - 1 ? "core_clk_hub" : "core_clk_trunk_$step"}]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk_input
+  [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
-  set trunk_input $net
+  set trunk_net $net
 }
 
 # The port's loads move to the trunk's end. The netlist is flat below its modules, so the pins only
 # change nets.
 foreach iterm [$core_port_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst getName] eq "core_clk_trunk_0"} continue
+  if {[[$iterm getInst] getName] eq "core_clk_trunk_0"} continue
   $iterm disconnect
-  $iterm connect $trunk_input
+  $iterm connect $trunk_net
 }
 set hub_net [$block findNet core_clk_hub]
 
@@ -94,12 +105,14 @@ set hub_net [$block findNet core_clk_hub]
 # where they are set.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
-  -apply_ndr none -repair_clock_nets
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 40 -apply_ndr none -repair_clock_nets
 
 # SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside the register tree's leaf buffer nearest to its clock pin,
-# fed from the same net, so that it is clocked with that leaf's flops. Its 25 fF pin hung on the leaf
-# itself would slow the flops there.
+# Each SRAM gets a buffer of its own, fed from the net that feeds one of the register tree's leaf
+# buffers, so that it is clocked with that leaf's flops. Its 25 fF pin hung on the leaf itself would
+# slow the flops there. Of the leaves nearest to the SRAM's pin we take the one whose arrival is
+# nearest to the registers' mean.
 proc hoc_is_buffer {master} {
   global hoc_buffer_kind
   set name [$master getName]
@@ -108,6 +121,14 @@ proc hoc_is_buffer {master} {
     set hoc_buffer_kind($name) [expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}]
   }
   return $hoc_buffer_kind($name)
+}
+
+proc hoc_mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
 set leaves {}
@@ -120,13 +141,13 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {[$master findMTerm GCLK] ne "NULL"} continue
-    if {[hoc_is_buffer $master]} {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      incr registers
+    } elseif {[hoc_is_buffer $master]} {
       set output [[[$iterm getInst] findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend pending $output
       }
-    } else {
-      incr registers
     }
   }
   if {$registers && $net ne $hub_net} {
@@ -135,36 +156,40 @@ while {[llength $pending]} {
 }
 puts "register tree leaves of core_clk: [llength $leaves]"
 
-set sram_buffers {}
+set core_registers [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"]
+set core_mean [hoc_mean_arrival $core_registers]
+set sram_cell BUFx12f_ASAP7_75t_L
+set sram_candidates 8
 foreach pin $sram_pins {
   set sram [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
+  set nearby {}
   foreach net $leaves {
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -integer -index 0 $nearby] 0 [expr {$sram_candidates - 1}]] {
+    lassign $candidate distance net
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    set offset [expr {abs([get_property [get_pins [$leaf_buffer getName]/Y] arrival_max_rise] - $core_mean)}]
+    if {$best eq "" || $offset < [lindex $best 0]} {
+      set best [list $offset $distance $leaf_buffer]
     }
   }
-  set leaf_buffer [$best getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
+  lassign $best offset distance leaf_buffer
   set name [lindex [split [$sram getName] /] 0]_clock
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_cell] ${name}_buffer]
   $buffer setSourceType TIMING
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  lappend sram_buffers $buffer
-  puts [format "%s clocked by %s beside %s, %.1f um from its pin" [$sram getName] [$buffer getName] \
-          [$leaf_buffer getName] [hoc_um $best_distance]]
+  puts [format "%s clocked by %s beside %s, %.1f um from its pin, leaf %.1f ps from the mean" [$sram getName] \
+          [$buffer getName] [$leaf_buffer getName] [hoc_um $distance] $offset]
 }
 
 hoc_global_connect
@@ -205,15 +230,6 @@ foreach clock {core_clk fabric_clk} {
 report_clock_skew -setup
 report_clock_skew -hold
 
-proc hoc_mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-set core_registers [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"]
 set core_mean [hoc_mean_arrival $core_registers]
 foreach pin $sram_pins {
   set sram_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]

@@ -76,7 +76,7 @@ checks that the tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against the model, model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through global placement, `signoff run --early` on that database, and the floorplan check |
+| `make ci` | the test command: vectors against the model, model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, placement and the placed reports under `build/place/reports` |
