@@ -241,7 +241,8 @@ The graphics path runs beside it at one pixel per cycle, decoupled by the graphi
      - gain add, round, saturate; written to the graphics queue
 
 The counts of graphics stages are the implementation's, and nothing outside the graphics path depends
-on them. Every register of a stage other than a port register is clock gated on the stage's valid bit.
+on them. The data registers of each stage, port registers aside, are clock gated on the stage's valid
+bit. Valid bits, frame markers and other control flops are not gated.
 
 Graphics queue and alignment
 ----------------------------

@@ -71,10 +71,13 @@ def write_header(chains, source, path):
         handle.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(length) for length in lengths)}}};\n")
         handle.write(f"localparam int MAX_LENGTH = {max(lengths)};\n")
         handle.write(f"localparam int TOTAL_LENGTH = {sum(lengths)};\n\n")
-        handle.write("task automatic check_stages();\n")
+        handle.write("logic stage_value [TOTAL_LENGTH];\n\n")
+        handle.write("task automatic read_stages();\n")
+        index = 0
         for chain in range(CHAINS):
-            for position, name in enumerate(chains[chain], 1):
-                handle.write(f'  check_stage({chain}, {position}, dut.\\{name} .QN, "{name}");\n')
+            for name in chains[chain]:
+                handle.write(f"  stage_value[{index}] = dut.\\{name} .QN;\n")
+                index += 1
         handle.write("endtask\n")
 
 
@@ -172,7 +175,10 @@ def main():
 
     # build and run
     binary = os.path.join(out, "obj", "jialing_hoc_scan_tb")
+    # The C++ is compiled without optimization, which halves the build, and the run still takes
+    # seconds.
     run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
          "--top-module", "jialing_hoc_scan_tb", "-I" + out, "--Mdir", os.path.join(out, "obj"),
          "-o", "jialing_hoc_scan_tb", "--build-jobs", str(options.jobs),
          os.path.join(REPOSITORY, "tb", "jialing_hoc_scan_tb.sv"), netlist, cells, *own_models],

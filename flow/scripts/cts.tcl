@@ -2,11 +2,56 @@
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 hoc_load
 set block [hoc_block]
+set db [ord::get_db]
 set cells_before [llength [$block getInsts]]
 
 # The platform's clock wire is 51 ohm/um. The router puts clock nets on M4 to M7, so we estimate
 # them as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
+
+proc hoc_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc hoc_arrival {iterm} {
+  return [get_property [hoc_pin $iterm] arrival_max_rise]
+}
+
+proc hoc_is_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc hoc_is_sink {iterm} {
+  set pin [hoc_pin $iterm]
+  return [expr {[llength $pin] && [get_property $pin is_register_clock]}]
+}
+
+# Buffers and inverters of the tree, dummy loads included
+proc hoc_is_repeater {inst} {
+  global hoc_repeater_kind
+  set name [[$inst getMaster] getName]
+  if {![info exists hoc_repeater_kind($name)]} {
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    set hoc_repeater_kind($name) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+  }
+  return $hoc_repeater_kind($name)
+}
+
+proc hoc_clock_net {name} {
+  set net [odb::dbNet_create [hoc_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc hoc_clock_buffer {name cell x y input output} {
+  set buffer [odb::dbInst_create [hoc_block] [[ord::get_db] findMaster $cell] $name]
+  $buffer setSourceType TIMING
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
 
 # SRAM clock pins
 # They leave the clock until the register tree is built. On the port net, the tree builder would give
@@ -31,17 +76,88 @@ foreach pin $sram_pins {
 }
 puts "SRAM clock pins taken off core_clk: [llength $sram_pins]"
 
-# Clock gates
+# clock gates
 # The RTL's gates are the weakest ICG, which gave 240 ps of slew into the trees below them. The
 # stronger LVT gate has the same pins.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set gate_count 0
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
-  $inst swapMaster $gate_master
-  incr gate_count
+  if {[hoc_is_gate $inst]} {
+    $inst swapMaster $gate_master
+    lappend gates $inst
+  }
 }
-puts "clock gates resized to ICGx4_ASAP7_75t_L: $gate_count"
+puts "clock gates resized to ICGx4_ASAP7_75t_L: [llength $gates]"
+
+# Groups of pins that lie more than $gap apart, in dbu
+proc hoc_clusters {iterms gap} {
+  set left {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend left [list $x $y $iterm]
+  }
+  set clusters {}
+  while {[llength $left]} {
+    set cluster [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    for {set index 0} {$index < [llength $cluster]} {incr index} {
+      lassign [lindex $cluster $index] x y
+      set rest {}
+      foreach point $left {
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $gap} {
+          lappend cluster $point
+        } else {
+          lappend rest $point
+        }
+      }
+      set left $rest
+    }
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
+# A gate whose registers lie in groups more than 40 um apart gets a copy beside it for each group
+# but the nearest. Otherwise the tree builder runs one leaf wire across the block to the outlying
+# registers (the bypass line's valid and user bits, 90 um from their stage).
+set gate_gap [hoc_to_dbu 40]
+set copies 0
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set clusters [hoc_clusters $loads $gate_gap]
+  if {[llength $clusters] < 2} continue
+  lassign [$gate getLocation] gate_x gate_y
+  set ranked {}
+  foreach cluster $clusters {
+    set sum 0
+    foreach point $cluster {
+      incr sum [expr {abs([lindex $point 0] - $gate_x) + abs([lindex $point 1] - $gate_y)}]
+    }
+    lappend ranked [list [expr {$sum / [llength $cluster]}] $cluster]
+  }
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 1 end] {
+    incr copies
+    set copy [odb::dbInst_create $block $gate_master clock_gate_copy_$copies]
+    $copy setLocation $gate_x $gate_y
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [hoc_clock_net clock_gate_copy_$copies]
+    [$copy findITerm GCLK] connect $net
+    foreach point [lindex $entry 1] {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "[$copy getName] takes [llength [lindex $entry 1]] registers of [$gate getName]"
+  }
+}
 
 # core_clk trunk
 # The trunk runs from the port on the west edge to the centre of the curve file's registers, the
@@ -74,20 +190,16 @@ set trunk_steps [expr {int(ceil($trunk_length / $trunk_step))}]
 puts [format "core_clk trunk: %.1f um from (%.1f, %.1f) to the hub at (%.1f, %.1f), %d buffers" \
         $trunk_length $start_x $start_y $hub_x $hub_y $trunk_steps]
 
-set trunk_master [[ord::get_db] findMaster $trunk_cell]
+# The trunk's cells stay netlist cells, since the tree builder skips a net that one of its own timing
+# buffers drives.
 set trunk_net $core_port_net
 for {set step 0} {$step < $trunk_steps} {incr step} {
   set fraction [expr {double($step) / $trunk_steps}]
-  set x [expr {$start_x + ($hub_x - $start_x) * $fraction}]
-  set y [expr {$start_y + ($hub_y - $start_y) * $fraction}]
-  set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_$step]
-  $buffer setLocation [hoc_to_dbu $x] [hoc_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  set name [expr {$step == $trunk_steps - 1 ? "core_clk_hub" : "core_clk_trunk_$step"}]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk_net
-  [$buffer findITerm Y] connect $net
+  set x [hoc_to_dbu [expr {$start_x + ($hub_x - $start_x) * $fraction}]]
+  set y [hoc_to_dbu [expr {$start_y + ($hub_y - $start_y) * $fraction}]]
+  set net [hoc_clock_net [expr {$step == $trunk_steps - 1 ? "core_clk_hub" : "core_clk_trunk_$step"}]]
+  set buffer [hoc_clock_buffer core_clk_trunk_$step $trunk_cell $x $y $trunk_net $net]
+  $buffer setSourceType NETLIST
   set trunk_net $net
 }
 
@@ -98,7 +210,7 @@ foreach iterm [$core_port_net getITerms] {
   $iterm disconnect
   $iterm connect $trunk_net
 }
-set hub_net [$block findNet core_clk_hub]
+set hub_net $trunk_net
 
 # trees
 # Non-default rules are left off the tree, since timing repair after the tree can stop with ODB-0445
@@ -108,89 +220,266 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sin
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -macro_clustering_size 8 \
   -macro_clustering_max_diameter 40 -apply_ndr none -repair_clock_nets
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own, fed from the net that feeds one of the register tree's leaf
-# buffers, so that it is clocked with that leaf's flops. Its 25 fF pin hung on the leaf itself would
-# slow the flops there. Of the leaves nearest to the SRAM's pin we take the one whose arrival is
-# nearest to the registers' mean.
-proc hoc_is_buffer {master} {
-  global hoc_buffer_kind
-  set name [$master getName]
-  if {![info exists hoc_buffer_kind($name)]} {
-    set cell [get_lib_cells -quiet */$name]
-    set hoc_buffer_kind($name) [expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}]
+# balance
+# The tree builder's delay buffers left the gates' register groups of this design up to 95 ps apart
+# at the slow corner. We take every gate, every leaf of the ungated tree and every SRAM as a group,
+# drop delay buffers above groups that are all late, and add buffers at the entry of each early group,
+# until each group's mean arrival is within about 8 ps of the mean over all registers.
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 14.0
+set delay_count 0
+set removed_count 0
+
+# registers below a net, through repeaters
+proc hoc_registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[hoc_is_gate $inst]} continue
+    if {[hoc_is_sink $iterm]} {
+      lappend found $iterm
+    } elseif {[hoc_is_repeater $inst]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[hoc_registers_below $output]
+      }
+    }
   }
-  return $hoc_buffer_kind($name)
+  return $found
 }
 
-proc hoc_mean_arrival {pins} {
+# Groups below a net of the ungated tree, each as {entry sinks delay_buffers_above}. A gate's entry is
+# its clock pin. A net that drives registers only is a leaf, entered at its driver's input; a register
+# on a net that also feeds buffers is a group of its own.
+proc hoc_groups {net above} {
+  set groups {}
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[hoc_is_gate $inst]} {
+      set sinks [hoc_registers_below [[$inst findITerm GCLK] getNet]]
+      if {[llength $sinks]} {
+        lappend groups [list $iterm $sinks $above]
+      }
+      incr others
+    } elseif {[hoc_is_sink $iterm]} {
+      lappend registers $iterm
+    } elseif {[hoc_is_repeater $inst]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output eq "NULL"} continue
+      incr others
+      set path $above
+      if {[string match *delaybuf_* [$inst getName]] || [string match clock_delay_* [$inst getName]]} {
+        lappend path $inst
+      }
+      lappend groups {*}[hoc_groups $output $path]
+    }
+  }
+  if {[llength $registers] && !$others} {
+    lappend groups [list [[[$net getFirstOutput] getInst] findITerm A] $registers $above]
+  } else {
+    foreach iterm $registers {
+      lappend groups [list $iterm [list $iterm] $above]
+    }
+  }
+  return $groups
+}
+
+proc hoc_group_mean {group} {
+  set total 0.0
+  foreach iterm [lindex $group 1] {
+    set total [expr {$total + [hoc_arrival $iterm]}]
+  }
+  return [expr {$total / [llength [lindex $group 1]]}]
+}
+
+# Delays the pin by a chain of buffers placed at its cell.
+proc hoc_delay_pin {iterm count} {
+  global delay_cell delay_count
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    incr delay_count
+    set output [hoc_clock_net clock_delay_$delay_count]
+    hoc_clock_buffer clock_delay_$delay_count $delay_cell $x $y $net $output
+    set net $output
+  }
+  $iterm connect $net
+}
+
+proc hoc_bypass {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# Drops delay buffers from the top down where most of the registers below are late by most of the
+# buffer's delay. The groups that this makes early are padded afterwards, so delay moves down the tree.
+proc hoc_trim {groups target} {
+  set lateness {}
+  set buffers {}
+  foreach group $groups {
+    lappend lateness [expr {[hoc_group_mean $group] - $target}]
+    foreach buffer [lindex $group 2] {
+      if {![dict exists $buffers $buffer]} {
+        set input [hoc_arrival [$buffer findITerm A]]
+        dict set buffers $buffer [list $input [expr {[hoc_arrival [$buffer findITerm Y]] - $input}]]
+      }
+    }
+  }
+  set order {}
+  dict for {buffer times} $buffers {
+    lappend order [list [lindex $times 0] [lindex $times 1] $buffer]
+  }
+  set removed 0
+  foreach entry [lsort -real -index 0 $order] {
+    lassign $entry input delay buffer
+    set members {}
+    set late 0
+    set total 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {[lsearch -exact [lindex $groups $index 2] $buffer] < 0} continue
+      lappend members $index
+      set size [llength [lindex $groups $index 1]]
+      incr total $size
+      if {[lindex $lateness $index] >= 0.6 * $delay} {
+        incr late $size
+      }
+    }
+    if {!$total || $late < 0.5 * $total} continue
+    hoc_bypass $buffer
+    incr removed
+    foreach index $members {
+      lset lateness $index [expr {[lindex $lateness $index] - $delay}]
+    }
+  }
+  return $removed
+}
+
+# Delays the entry of each early group.
+proc hoc_pad {groups target} {
+  global delay_step
+  set added 0
+  foreach group $groups {
+    set count [expr {int(round(($target - [hoc_group_mean $group]) / $delay_step))}]
+    if {$count > 0} {
+      hoc_delay_pin [lindex $group 0] $count
+      incr added $count
+    }
+  }
+  return $added
+}
+
+proc hoc_balance {target} {
+  global hub_net removed_count
+  set removed [hoc_trim [hoc_groups $hub_net {}] $target]
+  incr removed_count $removed
+  estimate_parasitics -placement
+  set added [hoc_pad [hoc_groups $hub_net {}] $target]
+  estimate_parasitics -placement
+  return [list $removed $added]
+}
+
+proc hoc_spread {groups} {
+  set means {}
+  foreach group $groups {
+    lappend means [hoc_group_mean $group]
+  }
+  return [format "group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+set core_registers [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"]
+proc hoc_register_mean {pins} {
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
 }
+estimate_parasitics -placement
+set target [hoc_register_mean $core_registers]
+puts [format "core_clk: %d groups, register mean %.1f ps, %s" [llength [hoc_groups $hub_net {}]] $target \
+        [hoc_spread [hoc_groups $hub_net {}]]]
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [hoc_balance $target] removed added
+  puts [format "balance round %d: %d delay buffers dropped, %d added, %s" $round $removed $added \
+          [hoc_spread [hoc_groups $hub_net {}]]]
+}
 
-set leaves {}
-set pending [list $hub_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set registers 0
+# SRAM clock pins on the register tree
+# Each SRAM is fed from a net of the ungated tree near its clock pin, through a BUFx12f at the pin,
+# since its 25 fF pin would slow a leaf's flops. Of the nets whose driver lies within 30 um of the
+# pin, we take the one that needs the fewest added buffers to bring the SRAM to the registers' mean.
+proc hoc_ungated_nets {net} {
+  set found [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master findMTerm GCLK] ne "NULL"} continue
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      incr registers
-    } elseif {[hoc_is_buffer $master]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
+    set inst [$iterm getInst]
+    if {[hoc_is_gate $inst] || ![hoc_is_repeater $inst]} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[hoc_ungated_nets $output]
     }
   }
-  if {$registers && $net ne $hub_net} {
-    lappend leaves $net
-  }
+  return $found
 }
-puts "register tree leaves of core_clk: [llength $leaves]"
 
-set core_registers [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"]
-set core_mean [hoc_mean_arrival $core_registers]
 set sram_cell BUFx12f_ASAP7_75t_L
-set sram_candidates 8
+set sram_delay 25.0
+set sram_reach [hoc_to_dbu 30]
+set tree_nets [lrange [hoc_ungated_nets $hub_net] 1 end]
 foreach pin $sram_pins {
   set sram [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set nearby {}
-  foreach net $leaves {
-    lassign [[$net getFirstOutput] getAvgXY] found x y
-    lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
-  }
   set best ""
-  foreach candidate [lrange [lsort -integer -index 0 $nearby] 0 [expr {$sram_candidates - 1}]] {
-    lassign $candidate distance net
-    set leaf_buffer [[$net getFirstOutput] getInst]
-    set offset [expr {abs([get_property [get_pins [$leaf_buffer getName]/Y] arrival_max_rise] - $core_mean)}]
-    if {$best eq "" || $offset < [lindex $best 0]} {
-      set best [list $offset $distance $leaf_buffer]
+  for {set reach $sram_reach} {$best eq ""} {set reach [expr {2 * $reach}]} {
+    if {$reach > [[$block getDieArea] dx] + [[$block getDieArea] dy]} {
+      error "no net of the register tree can clock [$sram getName] at the registers' mean"
+    }
+    foreach net $tree_nets {
+      set driver [$net getFirstOutput]
+      lassign [$driver getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+      set missing [expr {$target - [hoc_arrival $driver] - $sram_delay}]
+      if {$missing < -0.5 * $delay_step} continue
+      set count [expr {max(0, int(round($missing / $delay_step)))}]
+      set error [expr {abs($missing - $count * $delay_step)}]
+      if {$best eq "" || $count < [lindex $best 0] || ($count == [lindex $best 0] && $error < [lindex $best 1])} {
+        set best [list $count $error $net]
+      }
     }
   }
-  lassign $best offset distance leaf_buffer
+  lassign $best count error net
   set name [lindex [split [$sram getName] /] 0]_clock
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_cell] ${name}_buffer]
-  $buffer setSourceType TIMING
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "%s clocked by %s beside %s, %.1f um from its pin, leaf %.1f ps from the mean" [$sram getName] \
-          [$buffer getName] [$leaf_buffer getName] [hoc_um $distance] $offset]
+  set output [hoc_clock_net $name]
+  set buffer [hoc_clock_buffer ${name}_buffer $sram_cell $pin_x $pin_y $net $output]
+  $pin connect $output
+  if {$count} {
+    hoc_delay_pin [$buffer findITerm A] $count
+  }
+  puts "[$sram getName] clocked from [$net getName] through $count delay buffers and [$buffer getName]"
 }
+
+estimate_parasitics -placement
+lassign [hoc_balance $target] removed added
+puts [format "balance with SRAMs: %d delay buffers dropped, %d added, %s" $removed $added [hoc_spread [hoc_groups $hub_net {}]]]
+puts "clock delay buffers: $delay_count added, $removed_count dropped"
+puts [format "core_clk register mean %.1f ps against the target of %.1f ps" [hoc_register_mean $core_registers] $target]
 
 hoc_global_connect
 detailed_placement
@@ -230,11 +519,21 @@ foreach clock {core_clk fabric_clk} {
 report_clock_skew -setup
 report_clock_skew -hold
 
-set core_mean [hoc_mean_arrival $core_registers]
+foreach clock {core_clk fabric_clk} {
+  set arrivals {}
+  set worst_slew 0.0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock==1"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "%s: %d clock pins, late arrival %.1f to %.1f ps, mean %.1f ps, worst slew %.1f ps" $clock \
+          [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $worst_slew]
+}
 foreach pin $sram_pins {
-  set sram_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-  puts [format "%s clock arrival %.1f ps, slew %.1f ps, register mean %.1f ps" [get_full_name $sram_pin] \
-          [get_property $sram_pin arrival_max_rise] [get_property $sram_pin slew_max_rise] $core_mean]
+  set sram_pin [hoc_pin $pin]
+  puts [format "%s: late arrival %.1f ps, slew %.1f ps" [get_full_name $sram_pin] \
+          [get_property $sram_pin arrival_max_rise] [get_property $sram_pin slew_max_rise]]
 }
 
 # timing after repair
