@@ -117,7 +117,7 @@ proc hoc_clusters {iterms gap} {
   return $clusters
 }
 
-# A gate whose registers lie in groups more than 40 um apart gets a copy beside it for each group
+# A gate whose registers lie in groups more than 40 um apart gets a copy at the centre of each group
 # but the nearest. Otherwise the tree builder runs one leaf wire across the block to the outlying
 # registers (the bypass line's valid and user bits, 90 um from their stage).
 set gate_gap [hoc_to_dbu 40]
@@ -143,7 +143,13 @@ foreach gate $gates {
   foreach entry [lrange [lsort -integer -index 0 $ranked] 1 end] {
     incr copies
     set copy [odb::dbInst_create $block $gate_master clock_gate_copy_$copies]
-    $copy setLocation $gate_x $gate_y
+    set sum_x 0
+    set sum_y 0
+    foreach point [lindex $entry 1] {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    $copy setLocation [expr {$sum_x / [llength [lindex $entry 1]]}] [expr {$sum_y / [llength [lindex $entry 1]]}]
     $copy setPlacementStatus PLACED
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -216,17 +222,88 @@ set hub_net $trunk_net
 # Non-default rules are left off the tree, since timing repair after the tree can stop with ODB-0445
 # where they are set.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree builder's dummy loads (589 cells in a run with them, 316 of them SLVT) are left out, since
+# the balancing below evens out the arrivals anyway.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 40 -apply_ndr none -repair_clock_nets
+  -macro_clustering_max_diameter 40 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# long leaves
+# The tree builder gives a small gated net one H-tree level per halving of its region and no limit on
+# a leaf's spread, so the bypass line's and the curve file's leaves reached 60 ps of slew at the
+# typical corner. A leaf whose slowest clock pin is over 50 ps at the slow corner is split along its
+# longer side, and the second half gets a buffer of its own beside the first.
+set split_count 0
+proc hoc_split_leaves {limit} {
+  global split_count
+  set block [hoc_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![hoc_is_repeater [$driver getInst]]} continue
+    set sinks {}
+    set worst 0.0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![hoc_is_sink $iterm]} {
+        incr others
+        continue
+      }
+      set pin [hoc_pin $iterm]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {$others || [llength $sinks] < 2 || $worst <= $limit} continue
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lappend xs [lindex $sink 0]
+      lappend ys [lindex $sink 1]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set moved [lrange $sinks $half end]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moved {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    incr split_count
+    set output [hoc_clock_net clock_split_$split_count]
+    set buffer [[$driver getInst] getMaster]
+    hoc_clock_buffer clock_split_$split_count [$buffer getName] [expr {$sum_x / [llength $moved]}] \
+      [expr {$sum_y / [llength $moved]}] [[[$driver getInst] findITerm A] getNet] $output
+    foreach sink $moved {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split
+  }
+  return $split
+}
+
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set split [hoc_split_leaves 50.0]
+  estimate_parasitics -placement
+  puts "leaves split in pass $pass: $split"
+}
 
 # balance
 # The tree builder's delay buffers left the gates' register groups of this design up to 95 ps apart
 # at the slow corner. We take every gate, every leaf of the ungated tree and every SRAM as a group,
 # drop delay buffers above groups that are all late, and add buffers at the entry of each early group,
-# until each group's mean arrival is within about 8 ps of the mean over all registers.
-set delay_cell BUFx4_ASAP7_75t_L
-set delay_step 14.0
+# so that each group's mean arrival comes within about 8 ps of the mean over all registers. A lightly
+# loaded BUFx12f adds 15 ps at the slow corner (a BUFx4 adds 25). A late group whose delay buffers
+# are shared with groups that are not late stays late.
+set delay_cell BUFx12f_ASAP7_75t_L
+set delay_step 15.0
 set delay_count 0
 set removed_count 0
 
@@ -272,7 +349,7 @@ proc hoc_groups {net above} {
       if {$output eq "NULL"} continue
       incr others
       set path $above
-      if {[string match *delaybuf_* [$inst getName]] || [string match clock_delay_* [$inst getName]]} {
+      if {[hoc_is_delay $inst]} {
         lappend path $inst
       }
       lappend groups {*}[hoc_groups $output $path]
@@ -328,9 +405,10 @@ proc hoc_bypass {buffer} {
   odb::dbNet_destroy $output
 }
 
-# Drops delay buffers from the top down where most of the registers below are late by most of the
-# buffer's delay. The groups that this makes early are padded afterwards, so delay moves down the tree.
+# Drops delay buffers from the top down where every group below is late by the buffer's delay, give
+# or take half a step.
 proc hoc_trim {groups target} {
+  global delay_step
   set lateness {}
   set buffers {}
   foreach group $groups {
@@ -350,18 +428,13 @@ proc hoc_trim {groups target} {
   foreach entry [lsort -real -index 0 $order] {
     lassign $entry input delay buffer
     set members {}
-    set late 0
-    set total 0
+    set slack 1e9
     for {set index 0} {$index < [llength $groups]} {incr index} {
       if {[lsearch -exact [lindex $groups $index 2] $buffer] < 0} continue
       lappend members $index
-      set size [llength [lindex $groups $index 1]]
-      incr total $size
-      if {[lindex $lateness $index] >= 0.6 * $delay} {
-        incr late $size
-      }
+      set slack [expr {min($slack, [lindex $lateness $index])}]
     }
-    if {!$total || $late < 0.5 * $total} continue
+    if {![llength $members] || $slack < $delay - 0.5 * $delay_step} continue
     hoc_bypass $buffer
     incr removed
     foreach index $members {
@@ -383,6 +456,10 @@ proc hoc_pad {groups target} {
     }
   }
   return $added
+}
+
+proc hoc_is_delay {inst} {
+  return [expr {[string match *delaybuf_* [$inst getName]] || [string match clock_delay_* [$inst getName]]}]
 }
 
 proc hoc_balance {target} {
@@ -477,7 +554,8 @@ foreach pin $sram_pins {
 
 estimate_parasitics -placement
 lassign [hoc_balance $target] removed added
-puts [format "balance with SRAMs: %d delay buffers dropped, %d added, %s" $removed $added [hoc_spread [hoc_groups $hub_net {}]]]
+puts [format "balance with SRAMs: %d delay buffers dropped, %d added, %s" $removed $added \
+        [hoc_spread [hoc_groups $hub_net {}]]]
 puts "clock delay buffers: $delay_count added, $removed_count dropped"
 puts [format "core_clk register mean %.1f ps against the target of %.1f ps" [hoc_register_mean $core_registers] $target]
 
@@ -496,6 +574,12 @@ puts "before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# The copied gates' enable nets are new and long. As in placement, the scan enable's case is lifted
+# for the repair of slews.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # setup and hold repair
 # The scan enable is lifted for hold, so that the shift paths along the chains are repaired too.

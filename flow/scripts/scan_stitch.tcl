@@ -301,23 +301,26 @@ for {set chain 0} {$chain <= 7} {incr chain} {
 }
 puts "tie cells removed: $ties_removed"
 
-# Every switching port has its own buffer. scan_out keeps the one it had, if any.
-for {set chain 0} {$chain <= 7} {incr chain} {
+# Ports get their buffers from buffer_ports in the design repair, which would buffer a port twice.
+# Where that repair has run, the scan inputs get theirs here, and scan_out keeps the one it had.
+set ports_buffered 1
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk fabric_clk} || $net eq "NULL"} continue
+  if {[string match scan_in* [$bterm getName]]} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  if {[llength $loads] != 1 || [hoc_scan_kind [[[lindex $loads 0] getInst] getMaster]] ne "buffer"} {
+    set ports_buffered 0
+  }
+}
+puts "ports buffered before this stage: [expr {$ports_buffered ? "yes" : "no"}]"
+for {set chain 0} {$ports_buffered && $chain <= 7} {incr chain} {
   insert_buffer -net [[[$block findBTerm scan_in\[$chain\]] getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
     -buffer_name scan_in_${chain}_input_buffer -net_name scan_in_${chain}_buffered
-  set out_port [$block findBTerm scan_out\[$chain\]]
-  set driver [hoc_scan_driver [$out_port getNet]]
-  if {[hoc_scan_kind [[$driver getInst] getMaster]] ne "buffer"} {
-    set net [$out_port getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_${chain}_output_buffer]
-    set port_net [odb::dbNet_create $block scan_out_${chain}_port]
-    $out_port disconnect
-    $out_port connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    lassign [hoc_scan_port_center scan_out\[$chain\]] x y
-    $buffer setLocation [hoc_to_dbu $x] [hoc_to_dbu $y]
-    $buffer setPlacementStatus PLACED
+  set driver [hoc_scan_driver [[$block findBTerm scan_out\[$chain\]] getNet]]
+  if {$driver eq "NULL" || [hoc_scan_kind [[$driver getInst] getMaster]] ne "buffer"} {
+    error "scan_out\[$chain\] has no port buffer, while the other ports have theirs"
   }
 }
 
@@ -397,9 +400,10 @@ while {[llength $items] > 12} {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    set name scan_en_tree_${level}_$index
+    # insert_buffer appends a number to both names, so they must differ before it, or a buffer and
+    # a net can end up with one name, which Verilator refuses.
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name $name]
+      -buffer_name scan_en_buffer_${level}_${index}_ -net_name scan_en_net_${level}_${index}_]
     lappend next [list $x $y [get_full_name $buffer]/A]
     incr index
   }

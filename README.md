@@ -82,5 +82,8 @@ checks that the tools are present.
 | `make place-report` | synthesis, floorplan, placement and the placed reports under `build/place/reports` |
 | `make curve-file-report` | area and worst read-path slack of the curve file on the placed database |
 
+`make ci` took 30 minutes on a clean clone with an empty `HOME` (commit `d9eb690`), most of it in
+synthesis (5 minutes) and global placement (16.5 minutes), and reproduced run P3's placed slack.
+
 `build/` is the only folder that the flow writes, and every result in it is rebuilt from committed
 files. A stage reruns when the content of its inputs changes.
