@@ -6,7 +6,7 @@ CONFIG := signoff/jialing_hoc.toml
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report clean
+.PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report scan scan-sim clean
 
 all: place
 
@@ -43,6 +43,15 @@ curve-file-report: place
 	env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_PLACED_ODB) HOC_REPORT=build/place/reports/curve_file.txt \
 		openroad -exit -no_init -threads $(THREADS) -log build/place/reports/curve_file.log scripts/curve_file_report.tcl
 	@cat build/place/reports/curve_file.txt
+
+# Scan chains are stitched on the placed database by location, then simulated in shift.
+HOC_SCAN_ODB := build/scan/jialing_hoc.scan.odb
+scan: place
+	@$(call hoc_openroad_stage,scan_stitch,scan_stitch.tcl,$(HOC_PLACED_ODB),$(CURDIR)/$(HOC_SCAN_ODB))
+
+scan-sim: scan
+	$(PYTHON) scripts/scan_shift_sim.py --db $(HOC_SCAN_ODB) --chains build/scan/jialing_hoc.scan_chains.csv \
+		--out build/scan/sim --jobs 6
 
 # The test command. Bench, coverage and mutants run beside the flow, which stops after placement.
 # Global placement alone is not legal, so the early sign-off and the floorplan check read the placed

@@ -97,8 +97,8 @@ marked *open* has no passing test yet.
      - low
      - Chain 0 holds the fabric domain and chains 1 to 7 the core domain. In ``shift``, ``scan_en`` is a
        timed input.
-     - *open*: the scan shift simulation and ``signoff`` timing in ``shift`` wait for the chains to be
-       stitched; ``signoff run --early`` passes ``sdc`` and ``constrained`` in ``shift``
+     - scan shift simulation through all eight chains (``make scan-sim``, run P4); ``shift`` timing
+       with the enable timed, placed; ``signoff`` timing in ``shift`` after routing is *open*
    * - R12
      - The per-frame registers were copied at every start of frame, and the curve shadow only with a
        pending commit. Software writing a new start entry, then the entries, then ``COMMIT`` across a

@@ -50,3 +50,13 @@ routing.
      - not run
      - 11,006
      - ``p3_scan_enable.rst``
+   * - P4
+     - this record's commit
+     - scan chains stitched after placement
+     - +9.09
+     - 0
+     - +9.22 (ideal clocks)
+     - not run
+     - not run
+     - 11,006 less 14
+     - ``p4_scan_stitch.rst``

@@ -94,7 +94,7 @@ def netlist_masters(path):
     return masters
 
 
-def liberty_models(masters, folder, log):
+def liberty_models(folder, log):
     os.makedirs(folder, exist_ok=True)
     files = []
     for vt in LIBERTY_VTS:
@@ -151,7 +151,7 @@ def main():
         with open(path) as handle:
             own.update(MODULE.findall(handle.read()))
     masters = netlist_masters(netlist)
-    liberty = liberty_models(masters, os.path.join(out, "liberty"), os.path.join(out, "yosys.log"))
+    liberty = liberty_models(os.path.join(out, "liberty"), os.path.join(out, "yosys.log"))
     cells = os.path.join(out, "cells.v")
     missing = []
     with open(cells, "w") as handle:

@@ -1,5 +1,23 @@
 # Clock trees of jialing_hoc and timing repair with propagated clocks
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
+
+# Slow and fast corners, so that hold is repaired at both, as sign-off checks it. The fast RVT simple
+# cells come in two releases, and we take the older one, like every other view here.
+proc hoc_read_libraries {} {
+  global hoc_platform
+  set folder $hoc_platform/lib/NLDM
+  define_corners slow fast
+  foreach {corner suffix} {slow SS fast FF} {
+    foreach vt {L R SL} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $folder/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]] 0]
+      }
+    }
+    read_liberty -corner $corner $folder/fakeram_256x128.lib
+    read_liberty -corner $corner $folder/fakeram_256x64.lib
+  }
+}
+
 hoc_load
 set block [hoc_block]
 set db [ord::get_db]
@@ -8,6 +26,17 @@ set cells_before [llength [$block getInsts]]
 # The platform's clock wire is 51 ohm/um. The router puts clock nets on M4 to M7, so we estimate
 # them as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
+
+proc hoc_corner_slacks {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      puts [format "%s %s: worst slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+              [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+              [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
 
 proc hoc_pin {iterm} {
   return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -77,8 +106,8 @@ foreach pin $sram_pins {
 puts "SRAM clock pins taken off core_clk: [llength $sram_pins]"
 
 # clock gates
-# The RTL's gates are the weakest ICG, which gave 240 ps of slew into the trees below them. The
-# stronger LVT gate has the same pins.
+# The RTL's gates are the weakest ICG, which gave 240 ps of slew at the slow corner into the trees
+# below them. The stronger LVT gate has the same pins.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set gates {}
 foreach inst [$block getInsts] {
@@ -219,8 +248,8 @@ foreach iterm [$core_port_net getITerms] {
 set hub_net $trunk_net
 
 # trees
-# Non-default rules are left off the tree, since timing repair after the tree can stop with ODB-0445
-# where they are set.
+# fabric_clk's tree starts at its port, beside its registers on the west edge. Non-default rules are
+# left off the trees, since timing repair after the tree can stop with ODB-0445 where they are set.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The tree builder's dummy loads (589 cells in a run with them, 316 of them SLVT) are left out, since
 # the balancing below evens out the arrivals anyway.
@@ -228,13 +257,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sin
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -macro_clustering_size 8 \
   -macro_clustering_max_diameter 40 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
-# long leaves
+# slow nets
 # The tree builder gives a small gated net one H-tree level per halving of its region and no limit on
-# a leaf's spread, so the bypass line's and the curve file's leaves reached 60 ps of slew at the
-# typical corner. A leaf whose slowest clock pin is over 50 ps at the slow corner is split along its
-# longer side, and the second half gets a buffer of its own beside the first.
+# a leaf's spread, and its upper nets reach up to 15 leaf buffers. Clock pins of the bypass line and
+# the curve file then saw 72 ps of slew at the typical corner after global routing, where the
+# placement estimate had given 50 ps at the slow corner. A net of the tree whose slowest load is over
+# 38 ps in the estimate is split along its longer side, and the second half gets a buffer of its own
+# at its centre, fed from the net that feeds the driver.
 set split_count 0
-proc hoc_split_leaves {limit} {
+proc hoc_split_nets {limit} {
   global split_count
   set block [hoc_block]
   set split 0
@@ -242,44 +273,38 @@ proc hoc_split_leaves {limit} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![hoc_is_repeater [$driver getInst]]} continue
-    set sinks {}
+    set loads {}
     set worst 0.0
-    set others 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {![hoc_is_sink $iterm]} {
-        incr others
-        continue
-      }
       set pin [hoc_pin $iterm]
       set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $x $y $iterm]
+      lappend loads [list $x $y $iterm]
     }
-    if {$others || [llength $sinks] < 2 || $worst <= $limit} continue
+    if {[llength $loads] < 2 || $worst <= $limit} continue
     set xs {}
     set ys {}
-    foreach sink $sinks {
-      lappend xs [lindex $sink 0]
-      lappend ys [lindex $sink 1]
+    foreach load $loads {
+      lappend xs [lindex $load 0]
+      lappend ys [lindex $load 1]
     }
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set moved [lrange $sinks $half end]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
     set sum_x 0
     set sum_y 0
-    foreach sink $moved {
-      incr sum_x [lindex $sink 0]
-      incr sum_y [lindex $sink 1]
+    foreach load $moved {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
     }
     incr split_count
     set output [hoc_clock_net clock_split_$split_count]
-    set buffer [[$driver getInst] getMaster]
-    hoc_clock_buffer clock_split_$split_count [$buffer getName] [expr {$sum_x / [llength $moved]}] \
+    set master [[[$driver getInst] getMaster] getName]
+    hoc_clock_buffer clock_split_$split_count $master [expr {$sum_x / [llength $moved]}] \
       [expr {$sum_y / [llength $moved]}] [[[$driver getInst] findITerm A] getNet] $output
-    foreach sink $moved {
-      set iterm [lindex $sink 2]
+    foreach load $moved {
+      set iterm [lindex $load 2]
       $iterm disconnect
       $iterm connect $output
     }
@@ -289,14 +314,14 @@ proc hoc_split_leaves {limit} {
 }
 
 estimate_parasitics -placement
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set split [hoc_split_leaves 50.0]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set split [hoc_split_nets 38.0]
   estimate_parasitics -placement
-  puts "leaves split in pass $pass: $split"
+  puts "clock nets split in pass $pass: $split"
 }
 
 # balance
-# The tree builder's delay buffers left the gates' register groups of this design up to 95 ps apart
+# The tree builder's delay buffers left the gates' register groups of this design about 90 ps apart
 # at the slow corner. We take every gate, every leaf of the ungated tree and every SRAM as a group,
 # drop delay buffers above groups that are all late, and add buffers at the entry of each early group,
 # so that each group's mean arrival comes within about 8 ps of the mean over all registers. A lightly
@@ -306,6 +331,11 @@ set delay_cell BUFx12f_ASAP7_75t_L
 set delay_step 15.0
 set delay_count 0
 set removed_count 0
+
+# the tree builder's delay buffers and ours
+proc hoc_is_delay {inst} {
+  return [expr {[string match *delaybuf_* [$inst getName]] || [string match clock_delay_* [$inst getName]]}]
+}
 
 # registers below a net, through repeaters
 proc hoc_registers_below {net} {
@@ -458,10 +488,6 @@ proc hoc_pad {groups target} {
   return $added
 }
 
-proc hoc_is_delay {inst} {
-  return [expr {[string match *delaybuf_* [$inst getName]] || [string match clock_delay_* [$inst getName]]}]
-}
-
 proc hoc_balance {target} {
   global hub_net removed_count
   set removed [hoc_trim [hoc_groups $hub_net {}] $target]
@@ -480,7 +506,6 @@ proc hoc_spread {groups} {
   return [format "group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
-set core_registers [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"]
 proc hoc_register_mean {pins} {
   set total 0.0
   foreach pin $pins {
@@ -488,6 +513,8 @@ proc hoc_register_mean {pins} {
   }
   return [expr {$total / [llength $pins]}]
 }
+
+set core_registers [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"]
 estimate_parasitics -placement
 set target [hoc_register_mean $core_registers]
 puts [format "core_clk: %d groups, register mean %.1f ps, %s" [llength [hoc_groups $hub_net {}]] $target \
@@ -501,7 +528,8 @@ for {set round 1} {$round <= 2} {incr round} {
 # SRAM clock pins on the register tree
 # Each SRAM is fed from a net of the ungated tree near its clock pin, through a BUFx12f at the pin,
 # since its 25 fF pin would slow a leaf's flops. Of the nets whose driver lies within 30 um of the
-# pin, we take the one that needs the fewest added buffers to bring the SRAM to the registers' mean.
+# pin (or further, if none fits), we take the one that needs the fewest added buffers to bring the
+# SRAM to the registers' mean.
 proc hoc_ungated_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -571,8 +599,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 puts "before repair"
-report_worst_slack -max
-report_worst_slack -min
+hoc_corner_slacks
 report_tns
 
 # The copied gates' enable nets are new and long. As in placement, the scan enable's case is lifted
@@ -582,7 +609,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # setup and hold repair
-# The scan enable is lifted for hold, so that the shift paths along the chains are repaired too.
+# The scan enable is lifted for hold, so that the shift paths along the chains are repaired too. The
+# hold margin covers the change to routed parasitics, which took 6 ps at the fast corner by global
+# routing.
 set hold_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -621,8 +650,7 @@ foreach pin $sram_pins {
 }
 
 # timing after repair
-report_worst_slack -max
-report_worst_slack -min
+hoc_corner_slacks
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set cells_after [llength [$block getInsts]]

@@ -512,12 +512,33 @@ for {set chain 0} {$chain <= 7} {incr chain} {
 }
 close $chain_file
 
+# Every SE, of flops and clock gates, on scan_en through buffers only
+proc hoc_scan_enabled {net} {
+  global hoc_scan_enabled
+  set key [$net getName]
+  if {![info exists hoc_scan_enabled($key)]} {
+    set hoc_scan_enabled($key) 0
+    set driver [hoc_scan_driver $net]
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0} {
+      set hoc_scan_enabled($key) 1
+    } elseif {$driver ne "NULL" && [hoc_scan_kind [[$driver getInst] getMaster]] eq "buffer"} {
+      set hoc_scan_enabled($key) [hoc_scan_enabled [[hoc_scan_input [$driver getInst]] getNet]]
+    }
+  }
+  return $hoc_scan_enabled($key)
+}
+
 # Slew at every SE and SI pin, with scan_en free as in shift
 set worst {}
 set over {}
+set enables_wrong 0
 foreach inst [$block getInsts] {
   set kind [hoc_scan_kind [$inst getMaster]]
   if {$kind ni {scan gate}} continue
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || ![hoc_scan_enabled $enable]} {
+    incr enables_wrong
+  }
   set pins [expr {$kind eq "scan" ? {SE SI} : {SE}}]
   foreach pin $pins {
     set name [string map {\\ {}} [$inst getName]]/$pin
@@ -528,13 +549,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set violations [sta::max_slew_violation_count]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
-set violations [sta::redirect_string_end]
-foreach line [split $violations \n] {
-  if {[regexp {^(\S+/(SE|SI))\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-    lappend over $pin
+set text [sta::redirect_string_end]
+set listed 0
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+    incr listed
+    if {[regexp {/(SE|SI)$} $pin]} {
+      lappend over $pin
+    }
   }
+}
+if {$enables_wrong} {
+  error "$enables_wrong SE pins are not on scan_en"
+}
+if {$listed != $violations} {
+  error "report_check_types listed $listed of $violations slew violations in a form that this script reads"
 }
 set_case_analysis 0 [get_ports scan_en]
 
@@ -572,7 +604,7 @@ puts $report "synchronizer first stages kept off the chain ends: [dict size $fir
 dict for {group entry} $worst {
   puts $report [format "worst slew at %-8s %7.1f ps at %s" $group {*}$entry]
 }
-puts $report "SE and SI pins over the slew limit: [llength $over]"
+puts $report "SE and SI pins over the slew limit: [llength $over] of $violations pins in all"
 dict for {name count} $added {
   puts $report [format "cells %+d %s" $count $name]
 }

@@ -1,0 +1,90 @@
+# Global routing of jialing_hoc and timing on its parasitics
+source $::env(HOC_ROOT)/flow/scripts/common.tcl
+
+# Slow and fast corners, as in the clock tree stage
+proc hoc_read_libraries {} {
+  global hoc_platform
+  set folder $hoc_platform/lib/NLDM
+  define_corners slow fast
+  foreach {corner suffix} {slow SS fast FF} {
+    foreach vt {L R SL} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $folder/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]] 0]
+      }
+    }
+    read_liberty -corner $corner $folder/fakeram_256x128.lib
+    read_liberty -corner $corner $folder/fakeram_256x64.lib
+  }
+}
+
+hoc_load
+set block [hoc_block]
+set output_base [file rootname $::env(HOC_OUTPUT)]
+
+# Signals and clocks stay on M7 and below (hoc_set_layers), since M8 and M9 carry the supplies. The
+# adjustment is the one that placement's congestion estimate used.
+set_global_routing_layer_adjustment M2-M7 0.25
+set congestion_report $output_base.congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -verbose -congestion_report_file $congestion_report
+
+# no guide above M7
+set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+set high_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      incr high_nets
+      break
+    }
+  }
+}
+
+# Timing with the tree built and global-route parasitics. The constraints are read again once the
+# parasitics are in, so that the port delays refer to the registers' mean arrival on this layout.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+hoc_read_sdc $hoc_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+    puts [format "%s %s: worst slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+  }
+}
+report_tns
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew -setup
+report_clock_skew -hold
+
+foreach clock {core_clk fabric_clk} {
+  set arrivals {}
+  set worst_slew 0.0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock==1"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  puts [format "%s: %d clock pins, late arrival %.1f to %.1f ps, mean %.1f ps, worst slew %.1f ps" $clock \
+          [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+          [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $worst_slew]
+}
+
+write_guides $output_base.guide
+hoc_write
+
+# The router writes its congestion report only where tiles overflow.
+if {$high_nets} {
+  error "$high_nets nets have global-route guides above M7"
+}
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "global routing overflows, see $congestion_report"
+}
+puts "global route: no overflow, no guide above M7"

@@ -42,9 +42,10 @@ synthesis at 48 entries gave 79,575 cells. The larger units are the BT.709-to-BT
 cells, nine 20 x 14 products), the curve file (13,512) and the graphics gain and blend (about 5,500
 each). The design is neither padded nor cut to meet the estimate.
 
-Open items: clock trees, routing, GDS and the whole sign-off run; a planned tree for the scan enable
-(the repair meets its slew limit with chains of buffers); scan chain stitching and the scan shift simulation;
-the four-state simulation of control outputs after reset. Coverage passes its bars. The places that
+Open items: clock trees, routing, GDS and the whole sign-off run; hold in ``shift`` after the clock
+tree; the four-state simulation of control outputs after reset. The eight scan chains are stitched on
+the placed database and pass the project's shift simulation (`make scan-sim`, run P4), but that stage is
+not part of `make ci` yet. Coverage passes its bars. The places that
 no run reaches are listed in `coverage/uncovered.txt` of the coverage run's folder: `default` arms of
 state machines, branches of the register bridge and the register bus, the statistics writer's second
 queue entry, and a few arms of the graphics reader and queue. Pending rows stand in
@@ -81,6 +82,7 @@ checks that the tools are present.
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, placement and the placed reports under `build/place/reports` |
 | `make curve-file-report` | area and worst read-path slack of the curve file on the placed database |
+| `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
 
 `make ci` took 30 minutes on a clean clone with an empty `HOME` (commit `d9eb690`), most of it in
 synthesis (5 minutes) and global placement (16.5 minutes), and reproduced run P3's placed slack.
