@@ -42,7 +42,7 @@ synthesis at 48 entries gave 79,575 cells. The larger units are the BT.709-to-BT
 cells, nine 20 x 14 products), the curve file (13,512) and the graphics gain and blend (about 5,500
 each). The design is neither padded nor cut to meet the estimate.
 
-Open items: clock trees, routing, GDS and the whole sign-off run; hold in ``shift`` after the clock
+Open items: clock trees, routing, GDS and the whole sign-off run; hold in `shift` after the clock
 tree; the four-state simulation of control outputs after reset. The eight scan chains are stitched on
 the placed database and pass the project's shift simulation (`make scan-sim`, run P4), but that stage is
 not part of `make ci` yet. Coverage passes its bars. The places that
