@@ -28,6 +28,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff_coverage
 
 -include flow/flow.mk
+-include flow/cts.mk
 
 # The committed vectors must be what the model makes of the committed scenarios.
 cases-check:

@@ -60,3 +60,13 @@ routing.
      - not run
      - 11,006 less 14
      - ``p4_scan_stitch.rst``
+   * - P5
+     - this record's commit
+     - clock trees and global route
+     - -32.0 (GR)
+     - -330 (GR)
+     - +24.9 SS, +4.4 FF (GR)
+     - none
+     - not run
+     - not reported
+     - ``p5_clock_tree.rst``

@@ -1,8 +1,9 @@
 # Clock trees of jialing_hoc and timing repair with propagated clocks
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 
-# Slow and fast corners, so that hold is repaired at both, as sign-off checks it. The fast RVT simple
-# cells come in two releases, and we take the older one, like every other view here.
+# Slow and fast corners, so that hold is repaired at both, as sign-off checks it. The platform ships
+# the fast RVT simple cells twice, in two identical files, and one of them is read. The SRAMs' only
+# view is typical, so the fast corner finds it already read and uses it too.
 proc hoc_read_libraries {} {
   global hoc_platform
   set folder $hoc_platform/lib/NLDM
@@ -61,7 +62,8 @@ proc hoc_is_repeater {inst} {
   set name [[$inst getMaster] getName]
   if {![info exists hoc_repeater_kind($name)]} {
     set cell [lindex [get_lib_cells -quiet */$name] 0]
-    set hoc_repeater_kind($name) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    set hoc_repeater_kind($name) [expr {$cell ne "" && \
+      ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
   }
   return $hoc_repeater_kind($name)
 }
@@ -289,7 +291,9 @@ proc hoc_split_nets {limit} {
       lappend xs [lindex $load 0]
       lappend ys [lindex $load 1]
     }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
     set loads [lsort -integer -index $axis $loads]
     set moved [lrange $loads [expr {[llength $loads] / 2}] end]
     set sum_x 0
@@ -637,7 +641,8 @@ foreach clock {core_clk fabric_clk} {
   set worst_slew 0.0
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock==1"] {
     lappend arrivals [get_property $pin arrival_max_rise]
-    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], \
+                              [get_property $pin slew_max_fall])}]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "%s: %d clock pins, late arrival %.1f to %.1f ps, mean %.1f ps, worst slew %.1f ps" $clock \
@@ -654,5 +659,6 @@ hoc_corner_slacks
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set cells_after [llength [$block getInsts]]
-puts "cells: $cells_before before, [expr {$cells_tree - $cells_before}] added with the trees, [expr {$cells_after - $cells_tree}] by timing repair"
+puts "cells: $cells_before before, [expr {$cells_tree - $cells_before}] added with the trees,\
+  [expr {$cells_after - $cells_tree}] by timing repair"
 hoc_write

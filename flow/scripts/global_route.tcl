@@ -1,7 +1,8 @@
 # Global routing of jialing_hoc and timing on its parasitics
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 
-# Slow and fast corners, as in the clock tree stage
+# Slow and fast corners, as in the clock tree stage. The fast RVT simple cells come in two identical
+# files, and one of them is read.
 proc hoc_read_libraries {} {
   global hoc_platform
   set folder $hoc_platform/lib/NLDM

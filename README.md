@@ -15,8 +15,8 @@ edge, the encoder's notch at the northeast.
 ## Status
 
 Placement figures come from run P3 (the RTL of commit `53f84c6` with the flow of commit `9bb0f45`), and
-the bench, coverage and mutation figures from commit `9bb0f45`. The design is **not signed off**: it has been placed, not yet given
-clock trees or routed, and no whole `signoff run` has been made.
+the bench, coverage and mutation figures from commit `9bb0f45`. The design is **not signed off**: it has been placed and globally routed
+with clock trees, not detail routed, and no whole `signoff run` has been made.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ clock trees or routed, and no whole `signoff run` has been made.
 | curve file (register file) | report area and read slack | 1,930.6 um2, +70.7 ps placed | run P2 |
 | bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
-| hold at SS and FF | slack >= 0 | not measured (no clock tree) | |
+| hold at SS and FF | slack >= 0 | +24.9 ps SS, +4.4 ps FF after global route, without scan chains | run P5 |
 | static IR drop | <= 3% per rail | not measured | |
 | signal layers | M1 to M7 | set in the flow, not routed yet | |
 | DRC, LVS, antennas | clean | not run (not routed) | |
@@ -42,8 +42,9 @@ synthesis at 48 entries gave 79,575 cells. The larger units are the BT.709-to-BT
 cells, nine 20 x 14 products), the curve file (13,512) and the graphics gain and blend (about 5,500
 each). The design is neither padded nor cut to meet the estimate.
 
-Open items: clock trees, routing, GDS and the whole sign-off run; hold in `shift` after the clock
-tree; the four-state simulation of control outputs after reset. The eight scan chains are stitched on
+Open items: detailed routing, GDS and the whole sign-off run; the setup misses after global routing
+(-32 ps at SS on 38 endpoints in run P5, where the clock trees are built and global routing has no
+overflow); the clock trees built again on the stitched database; hold in `shift` after the clock tree; the four-state simulation of control outputs after reset. The eight scan chains are stitched on
 the placed database and pass the project's shift simulation (`make scan-sim`, run P4), but that stage is
 not part of `make ci` yet. Coverage passes its bars. The places that
 no run reaches are listed in `coverage/uncovered.txt` of the coverage run's folder: `default` arms of
@@ -83,6 +84,7 @@ checks that the tools are present.
 | `make place-report` | synthesis, floorplan, placement and the placed reports under `build/place/reports` |
 | `make curve-file-report` | area and worst read-path slack of the curve file on the placed database |
 | `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
+| `make global-route` | clock trees and global routing after placement (run P5) |
 
 `make ci` took 30 minutes on a clean clone with an empty `HOME` (commit `d9eb690`), most of it in
 synthesis (5 minutes) and global placement (16.5 minutes), and reproduced run P3's placed slack.
