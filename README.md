@@ -14,9 +14,10 @@ edge, the encoder's notch at the northeast.
 
 ## Status
 
-Placement figures come from run P3 (the RTL of commit `53f84c6` with the flow of commit `9bb0f45`), and
-the bench, coverage and mutation figures from commit `9bb0f45`. The design is **not signed off**: it has been placed and globally routed
-with clock trees, not detail routed, and no whole `signoff run` has been made.
+Placement figures come from run P3 (the RTL of commit `53f84c6` with the flow of commit `9bb0f45`),
+reproduced by `make ci` on a clean clone of commit `d9eb690`, which also gave the bench, coverage and
+mutation figures. The design is **not signed off**: it has been placed and globally routed with clock
+trees, not detail routed, and no whole `signoff run` has been made.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -32,7 +33,7 @@ with clock trees, not detail routed, and no whole `signoff run` has been made.
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
 | hold at SS and FF | slack >= 0 | +24.9 ps SS, +4.4 ps FF after global route, without scan chains | run P5 |
 | static IR drop | <= 3% per rail | not measured | |
-| signal layers | M1 to M7 | set in the flow, not routed yet | |
+| signal layers | M1 to M7 | global route on M2 to M7, no guide above M7 | run P5 |
 | DRC, LVS, antennas | clean | not run (not routed) | |
 | coverage | 90% lines and branches | 97.2% lines, 97.3% branches, one exclusion with its reason | `signoff run --only coverage` |
 
@@ -44,10 +45,10 @@ each). The design is neither padded nor cut to meet the estimate.
 
 Open items: detailed routing, GDS and the whole sign-off run; the setup misses after global routing
 (-32 ps at SS on 38 endpoints in run P5, where the clock trees are built and global routing has no
-overflow); the clock trees built again on the stitched database; hold in `shift` after the clock tree; the four-state simulation of control outputs after reset. The eight scan chains are stitched on
-the placed database and pass the project's shift simulation (`make scan-sim`, run P4), but that stage is
-not part of `make ci` yet. Coverage passes its bars. The places that
-no run reaches are listed in `coverage/uncovered.txt` of the coverage run's folder: `default` arms of
+overflow); the clock trees built again on the stitched database; hold in `shift` after the clock
+tree; the four-state simulation of control outputs after reset. The eight scan chains are stitched on
+the placed database and pass the project's shift simulation (`make scan-sim`, run P4), but that stage
+is not part of `make ci` yet. Coverage passes its bars. The places that no run reaches are listed in `coverage/uncovered.txt` of the coverage run's folder: `default` arms of
 state machines, branches of the register bridge and the register bus, the statistics writer's second
 queue entry, and a few arms of the graphics reader and queue. Pending rows stand in
 `signoff/pending`.
