@@ -51,7 +51,7 @@ routing.
      - 11,006
      - ``p3_scan_enable.rst``
    * - P4
-     - this record's commit
+     - ``11df819``
      - scan chains stitched after placement
      - +9.09
      - 0
@@ -61,7 +61,7 @@ routing.
      - 11,006 less 14
      - ``p4_scan_stitch.rst``
    * - P5
-     - this record's commit
+     - ``4366822``
      - clock trees and global route
      - -32.0 (GR)
      - -330 (GR)

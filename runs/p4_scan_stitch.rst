@@ -2,7 +2,7 @@
 P4: scan chains on the placement
 =================================
 
-``make scan-sim`` on the placed database of P3 (commit of this record): ``flow/scripts/scan_stitch.tcl``
+``make scan-sim`` on the placed database of P3 (commit ``11df819``): ``flow/scripts/scan_stitch.tcl``
 finds each flop's clock domain by tracing its clock pin back to a port, puts the 93 ``fabric_clk`` flops
 on chain 0 and cuts the 10,747 ``core_clk`` flops into seven bands of equal count from south to north,
 ordered as a serpentine so each chain starts and ends on the west edge. It keeps the six synchronizer

@@ -2,8 +2,8 @@
 P5: clock trees and global routing
 ======================================
 
-``make cts global-route`` on the placed database of P3 (before scan stitching), with the stages of this
-record's commit, run at six threads in a scratch build folder (the make targets pin eight). The core
+``make cts global-route`` on the placed database of P3 (before scan stitching), with the stages of commit
+``4366822``, run at six threads in a scratch build folder (the make targets pin eight). The core
 tree's trunk is three ``BUFx12f`` over 168 um from the west-edge port to the centre of the curve file's
 registers near the notch corner. The SRAM clock pins are taken off before the tree and hung on the
 ungated register tree afterwards, each through a buffer at its pin. The 251 clock gates are upsized to
