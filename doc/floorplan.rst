@@ -54,9 +54,10 @@ hub open. They stand in two pairs. Each pair faces one shared channel of 10 um w
 macro's left edge, on M4), and the pairs are mirrored so that the pin ends meet in the channel. The
 channel holds the write fan-out, the read registers and room for hold buffers.
 
-The statistics SRAM is turned on its side at the north edge, 25 um in from the west edge, so that its
-pins face south into the statistics logic and the west edge above the line buffer stays free for pins.
-Its clock pin is moved onto an M5 track. Every SRAM has a 1 um halo.
+The statistics SRAM stands upright at the north edge, 25 um in from the west edge, mirrored so that
+its pins face east into the statistics logic and the west edge above the line buffer stays free for
+ports. It was first turned on its side with its pins facing south, but its M4 pins then lay across the
+M4 tracks, and the detailed router found no access point for them. Every SRAM has a 1 um halo.
 
 The hub
 =======
@@ -111,9 +112,8 @@ Power grid
 Rails on M1 and M2 follow the rows. Straps on M5 (0.12 um, 5.4 um pitch) and M6 (0.288 um, 5.4 um
 pitch) are as on the stock platform. Sparse M7 straps (0.544 um, 21.6 um pitch) carry the supplies up
 to M8 and M9 (1.6 um, 21.6 um pitch), and the block's supply pins are the M9 straps. Via arrays between
-M6 and M7 and between M8 and M9 keep the cut pitch that the rule deck asks for. The line buffer SRAMs'
-M4 supply bars meet the M5 straps, and the turned statistics SRAM is reached from M6. Signals use M1
-to M7 only.
+M6 and M7 and between M8 and M9 keep the cut pitch that the rule deck asks for. The SRAMs' M4 supply
+bars meet the M5 straps. Signals use M1 to M7 only.
 
 Clock
 =====

@@ -239,10 +239,10 @@ proc check_macros {block stage} {
   set clk [box_um $block [[$inst findITerm clk] getBBox]]
   set ok [expr {[near [lindex $box 3] $core_y2 $flush_tolerance] && \
                 [near [expr {[lindex $box 0] - $core_x1}] $statistics_offset $statistics_tolerance] && \
-                [near [lindex $clk 1] [lindex $box 1] 0.05]}]
+                [$inst getOrient] in {R0 MY} && [near [lindex $clk 2] [lindex $box 2] 0.05]}]
   judge $ok statistics_sram [format "%s: %s at (%.3f, %.3f), %.2f um from the west core edge, north edge at %.3f of %.3f, pins on the %s side" \
                                $stage [$inst getOrient] [lindex $box 0] [lindex $box 1] [expr {[lindex $box 0] - $core_x1}] \
-                               [lindex $box 3] $core_y2 [expr {[near [lindex $clk 1] [lindex $box 1] 0.05] ? "south" : "other"}]]
+                               [lindex $box 3] $core_y2 [expr {[near [lindex $clk 2] [lindex $box 2] 0.05] ? "east" : "other"}]]
 
   # keep-outs: no row and no cell within the halo, fixed status
   set macros [concat $line_buffer $statistics]

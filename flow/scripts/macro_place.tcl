@@ -34,24 +34,14 @@ foreach inst $line_buffer orient {R180 MX R180 MX} gap [list $channel 0.0 $chann
   set x [expr {$x + $bank_width + $gap}]
 }
 
-# Statistics SRAM at the north edge, 25 um in from the west edge, turned so that its pins face south
-# and the west edge stays free for ports. place_macro sizes a turned macro wrongly, so we place it
-# directly and then shift it onto the M5 tracks, from which its pins are reached.
+# Statistics SRAM upright at the north edge, 25 um in from the west edge, mirrored so that its pins face
+# east into the statistics logic and the west edge stays free for ports. Turned on its side (R90),
+# its M4 pins lay across the M4 tracks, and the detailed router found no access point for them
+# (DRT-0073).
 set inst [lindex $statistics 0]
-set rotated_height [hoc_um [[$inst getMaster] getWidth]]
-$inst setOrient R90
-$inst setLocation [hoc_to_dbu [expr {$core_west + 25.0}]] [hoc_to_dbu [expr {$core_north - $rotated_height}]]
-set pin_box [[$inst findITerm clk] getBBox]
-set center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set track_origin [lindex [$tracks getGridPatternX 0] 0]
-set track_step [lindex [$tracks getGridPatternX 0] 2]
-set shift [expr {($track_origin - $center) % $track_step}]
-if {$shift > $track_step / 2} {
-  set shift [expr {$shift - $track_step}]
-}
-lassign [$inst getLocation] x y
-$inst setLocation [expr {$x + $shift}] $y
+set height [hoc_um [[$inst getMaster] getHeight]]
+place_macro -macro_name [$inst getName] -location [list [expr {$core_west + 25.0}] [expr {$core_north - $height}]] \
+  -orientation MY
 
 foreach inst [concat $line_buffer $statistics] {
   $inst setPlacementStatus FIRM

@@ -23,12 +23,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins are M4 bars. Upright, they meet the M5 straps; the turned statistics SRAM has
-# them upright too, so it is reached from the M6 straps through stacked vias.
-define_pdn_grid -name line_buffer -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid line_buffer -layers {M4 M5}
-define_pdn_grid -name statistics -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid statistics -layers {M4 M6}
+# SRAM supply pins are M4 bars. The SRAMs stand upright, so the bars meet the M5 straps.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 hoc_check_supplies floorplan
