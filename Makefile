@@ -6,7 +6,8 @@ CONFIG := signoff/jialing_hoc.toml
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report scan scan-sim clean
+.PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report scan scan-sim \
+	xcheck layout-check signoff clean
 
 all: place
 
@@ -28,7 +29,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff_coverage
 
 -include flow/flow.mk
--include flow/cts.mk
+-include flow/route.mk
 
 # The committed vectors must be what the model makes of the committed scenarios.
 cases-check:
@@ -53,6 +54,28 @@ scan: place
 scan-sim: scan
 	$(PYTHON) scripts/scan_shift_sim.py --db $(HOC_SCAN_ODB) --chains build/scan/jialing_hoc.scan_chains.csv \
 		--out build/scan/sim --jobs 6
+
+# Four-state reset check in Icarus, on the synthesized netlist since Icarus cannot elaborate the RTL
+xcheck: synth
+	scripts/xcheck.sh
+
+# Utilization, Vt mix and clock trees of the final layout, which sign-off does not judge. Each part
+# is an openroad session of four threads, two at a time.
+layout-check: final
+	env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_REPORT=$(HOC_BUILD)/layout_check/report.txt \
+		scripts/check_layout.sh
+
+# From a clean checkout to the GDS, then the whole sign-off and the project's own checks. Every check
+# runs even where an earlier one failed, and the target fails if any did. Sign-off passes with items
+# open only where each is listed in signoff/pending.
+signoff: gds
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
+	for check in scan-sim xcheck layout-check; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off and the project's checks passed"
 
 # The test command. Bench, coverage and mutants run beside the flow, which stops after placement.
 # Global placement alone is not legal, so the early sign-off and the floorplan check read the placed

@@ -1,15 +1,45 @@
-# Clock trees and global routing of jialing_hoc, included by the top Makefile after flow.mk
+# Clock trees, routing, fill and the GDS of jialing_hoc, included by the top Makefile after flow.mk
 
 HOC_CTS := $(HOC_BUILD)/cts
 HOC_CTS_ODB := $(HOC_CTS)/jialing_hoc.cts.odb
 HOC_ROUTE := $(HOC_BUILD)/route
 HOC_GRT_ODB := $(HOC_ROUTE)/jialing_hoc.grt.odb
+HOC_DRT_ODB := $(HOC_ROUTE)/jialing_hoc.route.odb
+HOC_FINAL := $(HOC_BUILD)/final
+HOC_FINAL_ODB := $(HOC_FINAL)/jialing_hoc.odb
+HOC_GDS := $(HOC_FINAL)/jialing_hoc.gds
 
-.PHONY: cts global-route
+HOC_PLATFORM := $(FLOW_HOME)/platforms/asap7
+HOC_LEFS := $(HOC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(HOC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(HOC_PLATFORM)/lef/fakeram_256x128.lef $(HOC_PLATFORM)/lef/fakeram_256x64.lef
+HOC_CELL_GDS := $(foreach vt,L R SL,$(HOC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-cts: place
-	@$(call hoc_openroad_stage,cts,cts.tcl,$(HOC_PLACED_ODB),$(HOC_CTS_ODB))
+.PHONY: cts global-route detail-route final gds
+
+# The trees are built on the stitched database, so that the shift paths get hold repair.
+cts: scan
+	@$(call hoc_openroad_stage,cts,cts.tcl,$(HOC_BUILD)/scan/jialing_hoc.scan.odb,$(HOC_CTS_ODB))
 
 # Fails on overflow and on any guide above M7, after writing its database and reports.
 global-route: cts
 	@$(call hoc_openroad_stage,global_route,global_route.tcl,$(HOC_CTS_ODB),$(HOC_GRT_ODB))
+
+# Fails on a net left without wires. The router's markers are counted in its log.
+detail-route: global-route
+	@$(call hoc_openroad_stage,detail_route,detail_route.tcl,$(HOC_GRT_ODB),$(HOC_DRT_ODB))
+
+final: detail-route
+	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_DRT_ODB),$(HOC_FINAL_ODB))
+
+# The GDS is streamed from the final DEF with the platform's technology file. The SRAMs have no
+# layout in the kit, so they stay empty cells, which sign-off reads as black boxes.
+gds: final
+	@$(HOC_STAGE) --name gds --stamp $(HOC_GDS).stamp --log $(HOC_FINAL)/gds.log \
+		--inputs $(HOC_FINAL)/jialing_hoc.def $(HOC_LEFS) $(HOC_CELL_GDS) --outputs $(HOC_GDS) -- \
+		sh -c "python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(HOC_PLATFORM)/KLayout/asap7.lyt \
+		--output $(HOC_FINAL)/klayout.lyt --lef-files $(HOC_LEFS) --reference-dir $(HOC_FINAL) && \
+		env GDS_ALLOW_EMPTY='fakeram_256x.*' klayout -zz -rd design_name=jialing_hoc \
+		-rd in_def=$(HOC_FINAL)/jialing_hoc.def -rd in_files='$(HOC_CELL_GDS)' -rd seal_file= \
+		-rd out_file=$(HOC_GDS) -rd tech_file=$(HOC_FINAL)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py"

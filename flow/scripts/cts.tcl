@@ -264,8 +264,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -sin
 # a leaf's spread, and its upper nets reach up to 15 leaf buffers. Clock pins of the bypass line and
 # the curve file then saw 72 ps of slew at the typical corner after global routing, where the
 # placement estimate had given 50 ps at the slow corner. A net of the tree whose slowest load is over
-# 38 ps in the estimate is split along its longer side, and the second half gets a buffer of its own
-# at its centre, fed from the net that feeds the driver.
+# 30 ps in the estimate is split along its longer side, and the second half gets a buffer of its own
+# at its centre, fed from the net that feeds the driver. The trunk's nets are not split: their new
+# buffers would be fed from the net above, up to the port, and in one run a split buffer at the hub was
+# fed over 150 um from the port (145 ps) in place of the trunk. A limit of 38 ps left 58 buffer inputs of
+# the tree over 60 ps at TT after global routing (up to 115 ps), since the new buffers load the net
+# above them.
 set split_count 0
 proc hoc_split_nets {limit} {
   global split_count
@@ -275,6 +279,7 @@ proc hoc_split_nets {limit} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![hoc_is_repeater [$driver getInst]]} continue
+    if {[string match core_clk_trunk_* [[$driver getInst] getName]]} continue
     set loads {}
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -318,8 +323,8 @@ proc hoc_split_nets {limit} {
 }
 
 estimate_parasitics -placement
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set split [hoc_split_nets 38.0]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set split [hoc_split_nets 30.0]
   estimate_parasitics -placement
   puts "clock nets split in pass $pass: $split"
 }
@@ -613,11 +618,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # setup and hold repair
-# The scan enable is lifted for hold, so that the shift paths along the chains are repaired too. The
-# hold margin covers the change to routed parasitics, which took 6 ps at the fast corner by global
-# routing.
+# Global routing cost 33 ps of setup, so setup is repaired with 10 ps to spare. The scan enable is
+# lifted for hold, so that the shift paths along the chains are repaired too. The hold margin covers
+# the change to routed parasitics, which took 6 ps at the fast corner by global routing.
 set hold_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -18,6 +18,17 @@ proc hoc_read_libraries {} {
   }
 }
 
+proc hoc_corner_slacks {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      puts [format "%s %s: worst slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+              [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+              [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 hoc_load
 set block [hoc_block]
 set output_base [file rootname $::env(HOC_OUTPUT)]
@@ -29,19 +40,6 @@ set congestion_report $output_base.congestion.rpt
 file delete -force $congestion_report
 global_route -allow_congestion -verbose -congestion_report_file $congestion_report
 
-# no guide above M7
-set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
-set high_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
-      incr high_nets
-      break
-    }
-  }
-}
-
 # Timing with the tree built and global-route parasitics. The constraints are read again once the
 # parasitics are in, so that the port delays refer to the registers' mean arrival on this layout.
 estimate_parasitics -global_routing
@@ -50,14 +48,36 @@ hoc_read_sdc $hoc_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-foreach corner {slow fast} {
-  foreach side {max min} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-    puts [format "%s %s: worst slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-            [get_full_name [get_property $path endpoint]]]
-  }
-}
+puts "before repair"
+hoc_corner_slacks
+report_tns
+
+# repair on global-route parasitics
+# Routed wires cost setup on long nets that the placement estimate had short (run P5). The resizer
+# routes its own changes, and the legalizer's moves are routed between the incremental marks. The scan
+# enable is lifted for slews and hold, as in the earlier stages.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+hoc_global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+hoc_check_supplies
+estimate_parasitics -global_routing
+
+puts "after repair"
+
+hoc_corner_slacks
 report_tns
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 1
@@ -76,6 +96,19 @@ foreach clock {core_clk fabric_clk} {
   puts [format "%s: %d clock pins, late arrival %.1f to %.1f ps, mean %.1f ps, worst slew %.1f ps" $clock \
           [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
           [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $worst_slew]
+}
+
+# no guide above M7
+set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+set high_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      incr high_nets
+      break
+    }
+  }
 }
 
 write_guides $output_base.guide
