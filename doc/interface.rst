@@ -238,4 +238,4 @@ A fabric reset alone returns the AHB-Lite slave to idle. The core goes on compos
 access that the core was waiting to perform is dropped.
 
 Both resets together return the whole block to its reset state. Each reset must last at least 20 ns
-(8 ``fabric_clk`` and 23 ``core_clk`` cycles) with both clocks running.
+(8 ``fabric_clk`` and 22.5 ``core_clk`` cycles) with both clocks running.

@@ -46,8 +46,8 @@ flops that sample the raw reset level, so a reset is asserted and released on th
 scan mode the synchronized reset is held inactive. Datapath registers, curve storage, queue and FIFO
 storage and the SRAMs are not reset.
 
-The minimum reset length is 20 ns for either reset, alone or together: 8 ``fabric_clk`` cycles and
-23 ``core_clk`` cycles. The synchronizer needs three edges to assert its output, and the longest
+The minimum reset length is 20 ns for either reset, alone or together, which spans 8 ``fabric_clk``
+cycles and 22.5 ``core_clk`` cycles. The synchronizer needs three edges to assert its output, and the longest
 handshake that a reset must clear is the register bridge, whose request and acknowledge each take up to
 three edges of the receiving clock to cross. Both clocks must run during a reset.
 
