@@ -68,13 +68,20 @@ proc hoc_is_repeater {inst} {
   return $hoc_repeater_kind($name)
 }
 
+# A net never shares a name with an instance, which the written Verilog could not hold.
 proc hoc_clock_net {name} {
+  if {[[hoc_block] findInst $name] ne "NULL"} {
+    error "clock net $name would take an instance's name"
+  }
   set net [odb::dbNet_create [hoc_block] $name]
   $net setSigType CLOCK
   return $net
 }
 
 proc hoc_clock_buffer {name cell x y input output} {
+  if {[[hoc_block] findNet $name] ne "NULL"} {
+    error "clock buffer $name would take a net's name"
+  }
   set buffer [odb::dbInst_create [hoc_block] [[ord::get_db] findMaster $cell] $name]
   $buffer setSourceType TIMING
   $buffer setLocation $x $y
@@ -185,7 +192,7 @@ foreach gate $gates {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [hoc_clock_net clock_gate_copy_$copies]
+    set net [hoc_clock_net clock_gate_copy_${copies}_gclk]
     [$copy findITerm GCLK] connect $net
     foreach point [lindex $entry 1] {
       set iterm [lindex $point 2]
@@ -234,7 +241,7 @@ for {set step 0} {$step < $trunk_steps} {incr step} {
   set fraction [expr {double($step) / $trunk_steps}]
   set x [hoc_to_dbu [expr {$start_x + ($hub_x - $start_x) * $fraction}]]
   set y [hoc_to_dbu [expr {$start_y + ($hub_y - $start_y) * $fraction}]]
-  set net [hoc_clock_net [expr {$step == $trunk_steps - 1 ? "core_clk_hub" : "core_clk_trunk_$step"}]]
+  set net [hoc_clock_net [expr {$step == $trunk_steps - 1 ? "core_clk_hub" : "core_clk_trunk_net_$step"}]]
   set buffer [hoc_clock_buffer core_clk_trunk_$step $trunk_cell $x $y $trunk_net $net]
   $buffer setSourceType NETLIST
   set trunk_net $net
@@ -308,7 +315,7 @@ proc hoc_split_nets {limit} {
       incr sum_y [lindex $load 1]
     }
     incr split_count
-    set output [hoc_clock_net clock_split_$split_count]
+    set output [hoc_clock_net clock_split_net_$split_count]
     set master [[[$driver getInst] getMaster] getName]
     hoc_clock_buffer clock_split_$split_count $master [expr {$sum_x / [llength $moved]}] \
       [expr {$sum_y / [llength $moved]}] [[[$driver getInst] findITerm A] getNet] $output
@@ -420,7 +427,7 @@ proc hoc_delay_pin {iterm count} {
   $iterm disconnect
   for {set step 0} {$step < $count} {incr step} {
     incr delay_count
-    set output [hoc_clock_net clock_delay_$delay_count]
+    set output [hoc_clock_net clock_delay_net_$delay_count]
     hoc_clock_buffer clock_delay_$delay_count $delay_cell $x $y $net $output
     set net $output
   }
@@ -528,10 +535,22 @@ estimate_parasitics -placement
 set target [hoc_register_mean $core_registers]
 puts [format "core_clk: %d groups, register mean %.1f ps, %s" [llength [hoc_groups $hub_net {}]] $target \
         [hoc_spread [hoc_groups $hub_net {}]]]
+# After the first round the target rises to within 30 ps of the latest group, since trimming cannot
+# speed up every late group. At the register mean, the arrivals spread over 99 ps; raised, they spread
+# over 59 ps, for 30 ps more insertion and about 560 more delay buffers.
+set window 30.0
 for {set round 1} {$round <= 2} {incr round} {
   lassign [hoc_balance $target] removed added
   puts [format "balance round %d: %d delay buffers dropped, %d added, %s" $round $removed $added \
           [hoc_spread [hoc_groups $hub_net {}]]]
+  if {$round == 1} {
+    set latest 0.0
+    foreach group [hoc_groups $hub_net {}] {
+      set latest [expr {max($latest, [hoc_group_mean $group])}]
+    }
+    set target [expr {max($target, $latest - $window)}]
+    puts [format "target raised to %.1f ps, %.0f ps below the latest group" $target $window]
+  }
 }
 
 # SRAM clock pins on the register tree
