@@ -69,3 +69,31 @@ output_ns = [0.0, 4.0]
 module = "hoc_gain_unit"
 text = ["pending_q <= pending_rounded[16]"]
 reason = "the filter state never exceeds 0xFFFF00, so the pending gain's saturation cannot be reached"
+
+# AHB-Lite: the slave treats SEQ and NONSEQ alike, so only htrans[1] tells a transfer from IDLE or BUSY
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are handled alike, so htrans[0] is not needed"
+
+# Clock-domain crossings, as the block plan describes them under Clocks and resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_fabric_reset_sync.stage1_q"]
+reason = "each asynchronous reset input enters only its domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_reg_bridge.ack", "u_regs.irq_level", "u_core_reset_sync.stage2_q"]
+reason = "levels of the four-phase register handshake, the interrupt level and the core domain's reset state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_ahb_slave.req_write"]
+reason = "the access is held in the fabric domain while the request is high, and taken in the core domain only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.ack_rdata"]
+reason = "read data settle a cycle before the acknowledge rises, and the fabric domain takes them only once the synchronized acknowledge has risen"
