@@ -118,12 +118,33 @@ bars meet the M5 straps. Signals use M1 to M7 only.
 Clock
 =====
 
-The clock trees are the next stage of the flow and have not been built yet. The plan for them:
-``core_clk`` enters on the west edge, and the tree's trunk runs from the port to the centre of the
-hub, which holds the densest group of registers. The SRAM clock pins are hung on the register tree
-after it is built, not on a tree of their own. Port registers (V0, the output register, the graphics
+``core_clk`` enters on the west edge, and a trunk of three ``BUFx12f`` runs from the port to the centre
+of the curve file's registers in the hub, which holds the densest group of registers. The tree builder
+puts its root there. The SRAM clock pins are hung on the register tree after it is built, each through
+a buffer at its pin, not on a tree of their own. Port registers (V0, the output register, the graphics
 input skid and the AHB-Lite front end) are not clock gated, so their clock arrivals stay near the
-tree's mean. ``fabric_clk`` drives only the AHB-Lite front end near the west edge.
+tree's mean. ``fabric_clk`` drives only the AHB-Lite front end near the west edge, from its own port.
+
+After the tree is built, the flow's own script splits tree nets whose slowest load is over 30 ps,
+and balances the register groups (one for each clock gate, each leaf of the ungated tree and each
+SRAM) with buffers of 15 ps, to within 30 ps of the latest group. The tree's budgets, which
+``make layout-check`` holds the routed layout to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Why
+   * - skew at the register clock pins, each clock, every corner
+     - 10% of the period (88.9 ps for ``core_clk``)
+     - hold repair pays for skew with buffers
+   * - insertion delay at SS
+     - 500 ps
+     - 5% OCV on 500 ps of insertion costs 25 ps, the most the plan gives the tree
+   * - clock-pin slew of registers at TT
+     - 60 ps
+     - sign-off's bar for ASAP7
 
 Scan
 ====

@@ -43,3 +43,9 @@ gds: final
 		-rd in_def=$(HOC_FINAL)/jialing_hoc.def -rd in_files='$(HOC_CELL_GDS)' -rd seal_file= \
 		-rd out_file=$(HOC_GDS) -rd tech_file=$(HOC_FINAL)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py"
+
+# Picture of the routed block, drawn as the placed one is
+.PHONY: final-image
+final-image: final
+	env HOC_INPUT=$(HOC_FINAL_ODB) HOC_IMAGE=$(HOC_FINAL)/jialing_hoc_routed.png QT_QPA_PLATFORM=offscreen \
+		timeout 900 openroad -no_init -gui $(HOC_SCRIPTS)/place_image.tcl

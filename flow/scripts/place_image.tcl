@@ -1,4 +1,4 @@
-# Picture of the placed jialing_hoc
+# Picture of the jialing_hoc layout
 # The GUI stays open after an error in its script, so every failure ends the session here. It leaves
 # out cells below about a pixel, so we draw at 0.15 um a pixel and scale the picture down afterwards.
 if {[catch {
