@@ -7,7 +7,7 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report scan scan-sim \
-	xcheck layout-check signoff clean
+	scan-sim-final xcheck layout-check signoff clean
 
 all: place
 
@@ -55,6 +55,11 @@ scan-sim: scan
 	$(PYTHON) scripts/scan_shift_sim.py --db $(HOC_SCAN_ODB) --chains build/scan/jialing_hoc.scan_chains.csv \
 		--out build/scan/sim --jobs 6
 
+# The same shift through the final layout, with the clock trees and the hold buffers on the chains
+scan-sim-final: final
+	$(PYTHON) scripts/scan_shift_sim.py --db $(HOC_FINAL_ODB) --chains build/scan/jialing_hoc.scan_chains.csv \
+		--out build/final/scan_sim --jobs 6
+
 # Four-state reset check in Icarus, on the synthesized netlist since Icarus cannot elaborate the RTL
 xcheck: synth
 	scripts/xcheck.sh
@@ -71,7 +76,7 @@ layout-check: final
 signoff: gds
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in scan-sim xcheck layout-check; do \
+	for check in scan-sim-final xcheck layout-check; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -5,6 +5,8 @@ HOC_CTS_ODB := $(HOC_CTS)/jialing_hoc.cts.odb
 HOC_ROUTE := $(HOC_BUILD)/route
 HOC_GRT_ODB := $(HOC_ROUTE)/jialing_hoc.grt.odb
 HOC_DRT_ODB := $(HOC_ROUTE)/jialing_hoc.route.odb
+HOC_DRT_SPEF := $(HOC_ROUTE)/jialing_hoc.extracted.spef
+HOC_ECO_ODB := $(HOC_ROUTE)/jialing_hoc.eco.odb
 HOC_FINAL := $(HOC_BUILD)/final
 HOC_FINAL_ODB := $(HOC_FINAL)/jialing_hoc.odb
 HOC_GDS := $(HOC_FINAL)/jialing_hoc.gds
@@ -15,7 +17,7 @@ HOC_LEFS := $(HOC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(HOC_PLATFORM)/lef/fakeram_256x128.lef $(HOC_PLATFORM)/lef/fakeram_256x64.lef
 HOC_CELL_GDS := $(foreach vt,L R SL,$(HOC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts global-route detail-route final gds
+.PHONY: cts global-route detail-route eco final gds
 
 # The trees are built on the stitched database, so that the shift paths get hold repair.
 cts: scan
@@ -29,8 +31,17 @@ global-route: cts
 detail-route: global-route
 	@$(call hoc_openroad_stage,detail_route,detail_route.tcl,$(HOC_GRT_ODB),$(HOC_DRT_ODB))
 
-final: detail-route
-	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_DRT_ODB),$(HOC_FINAL_ODB))
+# The last timing misses are repaired on parasitics extracted from the routed wires, and the nets that
+# the repair touches are routed again.
+eco: detail-route
+	@$(call hoc_openroad_stage,extract,extract.tcl,$(HOC_DRT_ODB),$(HOC_DRT_SPEF))
+	@$(HOC_STAGE) --name eco --stamp $(HOC_ECO_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.eco.log \
+		--inputs $(HOC_SCRIPTS)/eco.tcl $(HOC_COMMON) $(HOC_DRT_ODB) $(HOC_DRT_SPEF) --outputs $(HOC_ECO_ODB) -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_DRT_ODB) HOC_SPEF=$(HOC_DRT_SPEF) HOC_OUTPUT=$(HOC_ECO_ODB) \
+		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.eco.openroad.log $(HOC_SCRIPTS)/eco.tcl
+
+final: eco
+	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_ECO_ODB),$(HOC_FINAL_ODB))
 
 # The GDS is streamed from the final DEF with the platform's technology file. The SRAMs have no
 # layout in the kit, so they stay empty cells, which sign-off reads as black boxes.

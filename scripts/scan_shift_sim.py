@@ -21,6 +21,7 @@ LIBERTY_VTS = ("L", "R", "SL")
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) ?\((.*)$")
 MODULE = re.compile(r"^module\s+(\w+)", re.M)
+ICG = re.compile(r"^ICGx\d+_ASAP7_75t_(R|L|SL)$")
 
 
 def fail(message):
@@ -159,7 +160,11 @@ def main():
         for master, connected in sorted(masters.items()):
             if master in own:
                 continue
-            if master in liberty:
+            if ICG.match(master) and "ICGx1_ASAP7_75t_R" in own:
+                # the layout resizes the clock gates; every size has the same function
+                handle.write(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
+                             "  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n\n")
+            elif master in liberty:
                 handle.write(liberty[master])
             elif not connected:
                 handle.write(f"module {master};\nendmodule\n\n")

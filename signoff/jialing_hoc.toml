@@ -62,6 +62,20 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# In func the scan ports carry nothing, and the constraints give them the budget of the domain they
+# belong to: the AHB-Lite budget for chain 0, the video budget for chains 1 to 7.
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]"]
+modes = ["func"]
+input_ns = [0.0, 1.375]
+output_ns = [0.0, 1.375]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
 # The filter state is a rounded weighted mean of itself (at most 0xFFFF00 from its reset value of
 # 0x100000) and a target of at most 0xFFFF << 8, so it never exceeds 0xFFFF00 and the pending gain
 # never rounds up to 0x10000. The saturation is kept as a guard on that bound.

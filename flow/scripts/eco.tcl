@@ -1,0 +1,141 @@
+# Timing repair of the detailed-routed jialing_hoc on parasitics extracted from its wires
+source $::env(HOC_ROOT)/flow/scripts/common.tcl
+
+# Slow and fast corners, read as in the clock tree and global route stages
+proc hoc_read_libraries {} {
+  global hoc_platform
+  set folder $hoc_platform/lib/NLDM
+  define_corners slow fast
+  foreach {corner suffix} {slow SS fast FF} {
+    foreach vt {L R SL} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $folder/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]] 0]
+      }
+    }
+    read_liberty -corner $corner $folder/fakeram_256x128.lib
+    read_liberty -corner $corner $folder/fakeram_256x64.lib
+  }
+}
+
+proc hoc_corner_slacks {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      puts [format "%s %s: worst slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+              [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+              [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# One set of extraction rules serves both corners. The parasitics come from a session of their own
+# (extract.tcl), since extraction drops the router's patches from the database in memory.
+proc hoc_read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+hoc_load
+set block [hoc_block]
+set output_base [file rootname $::env(HOC_OUTPUT)]
+set ::clock_tree_built 1
+hoc_read_sdc $hoc_sdc
+set_propagated_clock [all_clocks]
+hoc_read_parasitics $::env(HOC_SPEF)
+puts "before repair, extracted"
+hoc_corner_slacks
+
+# Each net's pins and each cell's place and master, to find what the repair touches
+proc hoc_snapshot {} {
+  set cells {}
+  foreach inst [[hoc_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set nets {}
+  foreach net [[hoc_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+lassign [hoc_snapshot] cells_before nets_before
+
+# Slews first, then setup, then hold with 3 ps to spare. The scan enable's case is lifted for slews and
+# hold, as in the earlier stages, so that the shift paths are repaired too.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 2 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 3
+set_case_analysis 0 [get_ports scan_en]
+hoc_global_connect
+detailed_placement
+check_placement -verbose
+
+# Wires go from every net whose pins changed, moved or were resized, and the router rebuilds them.
+lassign [hoc_snapshot] cells_after nets_after
+set touched_cells 0
+set dirty {}
+dict for {name state} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+  incr touched_cells
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set dirty $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $touched_cells cells added, moved or resized, [dict size $dirty] nets to route again, $destroyed wires removed"
+global_route -end_incremental
+hoc_check_supplies
+
+set drc_report $output_base.drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -output_maze $output_base.maze.log -verbose 1
+
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+hoc_write
+puts "eco: $markers router markers, [llength $open_nets] nets without wires"
+if {[llength $open_nets]} {
+  error "nets without wires: [lrange $open_nets 0 19]"
+}
