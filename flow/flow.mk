@@ -8,6 +8,7 @@ HOC_SCRIPTS := $(HOC_FLOW_DIR)/scripts
 HOC_STAGE := python3 $(HOC_FLOW_DIR)/stage.py
 HOC_OPENROAD := openroad -exit -no_init -threads $(HOC_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # sources: design.json, or HOC_RTL given on the command line
 HOC_RTL ?= $(if $(wildcard $(HOC_ROOT)/design.json),$(addprefix $(HOC_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HOC_ROOT)/design.json'))['files']))")))
