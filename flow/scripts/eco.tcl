@@ -81,7 +81,9 @@ hoc_global_connect
 detailed_placement
 check_placement -verbose
 
-# Wires go from every net whose pins changed, moved or were resized, and the router rebuilds them.
+# Nets whose pins changed, moved or were resized are counted. The router then routes every signal net
+# again on the guides: routing only those nets stopped with DRT-1231 (no access point) on a scan
+# enable pin of a net that the repair had not touched.
 lassign [hoc_snapshot] cells_after nets_after
 set touched_cells 0
 set dirty {}
@@ -100,17 +102,18 @@ dict for {name pins} $nets_after {
     dict set dirty $name 1
   }
 }
+puts "eco: $touched_cells cells added, moved or resized, [dict size $dirty] nets changed"
+global_route -end_incremental
 set destroyed 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: $touched_cells cells added, moved or resized, [dict size $dirty] nets to route again, $destroyed wires removed"
-global_route -end_incremental
+puts "eco: $destroyed signal wires removed"
 hoc_check_supplies
 
 set drc_report $output_base.drc.rpt
