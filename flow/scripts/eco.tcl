@@ -67,15 +67,16 @@ proc hoc_snapshot {} {
 }
 lassign [hoc_snapshot] cells_before nets_before
 
-# Slews first, then setup, then hold with 3 ps to spare. The scan enable's case is lifted for slews and
-# hold, as in the earlier stages, so that the shift paths are repaired too.
+# Slews first, then setup, then hold with 5 ps to spare (3 ps left one fast-corner endpoint 0.005 ps
+# short at sign-off). The scan enable's case is lifted for slews and hold, as in the earlier stages,
+# so that the shift paths are repaired too.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 2 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 hoc_global_connect
 detailed_placement
