@@ -3,9 +3,11 @@ Runs
 ====
 
 One row per flow run that decided something, failed ones too. Each has a record beside this file.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the locked uncertainty and scan flops,
-before the clock tree. Overflow is global-routing overflow after placement. DRC is not run before
-routing.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the locked uncertainty and scan flops:
+with ideal clocks up to P4, with the built trees from P5 (marked GR where global-route parasitics
+are meant), and as sign-off read it from extracted parasitics where the row says so. Overflow is
+global-routing overflow. DRC is the router's markers and sign-off's deck.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +72,43 @@ routing.
      - not run
      - not reported
      - ``p5_clock_tree.rst``
+   * - P6
+     - ``d613f67`` and the stages of ``95c4a22`` before the SRAM turned upright
+     - detailed route stopped in pin access (DRT-0073)
+     - +5.4 (GR)
+     - 0 (GR)
+     - +19.6 SS, +5.0 FF (GR)
+     - none
+     - not reached
+     - not reported
+     - ``p6_route_turned_sram.rst``
+   * - P7
+     - ``4948fe6`` (flow), ``78f885b`` (sign-off)
+     - GDS and a whole sign-off run
+     - -4.9 (sign-off)
+     - -4.9 (sign-off)
+     - -3.0 SS, -11.4 FF (sign-off, 143 endpoints at FF)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 12,233
+     - ``p7_first_full_pass.rst``
+   * - P8
+     - ``5578587`` (ECO, hold margin 3 ps)
+     - ECO, GDS and a whole sign-off run
+     - +4.7 (sign-off)
+     - 0 (sign-off)
+     - +9.3 SS, -0.005 FF (sign-off, one endpoint)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 12,253
+     - ``p8_eco.rst``
+   * - P9
+     - ``d817997`` (ECO, hold margin 5 ps)
+     - ECO, GDS and a whole sign-off run: OPEN, only ``rtl`` open
+     - +7.2 (sign-off)
+     - 0 (sign-off)
+     - +8.7 SS, +1.3 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 12,262
+     - ``p9_eco_margin.rst``

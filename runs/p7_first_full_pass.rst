@@ -57,7 +57,7 @@ The whole run took 17 minutes 50 seconds at 12 threads.
 
 .. code-block:: text
 
-    PASS  placement, size, structure, design, grid, bench (16 of 16), equiv, coverage, mutants,
+    PASS  placement, size, structure, design, grid, bench (16 of 16), equiv, coverage, mutants, lvs,
           macros, crossings, parasitics, corners, power, gatesim (24 of 24), routing, ir, drc, clocks,
           constrained, exceptions, goals, lock
     FAIL  electrical   slew/func/SS: 13 pins over; worst clock_gate_copy_9/ENA 0.3457 ns (at most 0.32)
