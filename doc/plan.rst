@@ -672,10 +672,11 @@ in equal parts. The clock gates take ``scan_en`` on their ``SE`` pin.
 RTL freeze
 ==========
 
-The RTL is frozen as it stands in commit ``53f84c6``, where it last changed. The first full pass
-(scan chains, clock trees, routing, GDS and whole sign-off runs, runs P7 to P9) called for no change
-to it that could be made and shown in that pass. One item stays open: sign-off's comparison of the
-final netlist with the RTL finds 43 registers of the blend's first component whose next states differ,
-while the final netlist is proved equal to the synthesized one and the bench passes on both. If the
-cause lies in the RTL, that report is the reason for the change. After the freeze, an RTL change needs
-a reason from a report, a review finding or a failing test, and its commit message names that reason.
+The RTL is frozen as it stands in commit ``53f84c6``, where it last changed. The first full pass (scan
+chains, clock trees, routing, GDS and whole sign-off runs, runs P7 to P9) calls for one change that it
+did not make: sign-off's comparison of the final netlist with the RTL finds 43 registers of the blend's
+first component whose next states differ, while the final netlist is proved equal to the synthesized
+one and the bench passes on both. Synthesis names the blend's unpacked register arrays as one flattened
+vector, so the comparison likely pairs different bits. Packed arrays in ``hoc_blend`` would keep the
+names, and that report is the change's reason. After the freeze, an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit message names that reason.

@@ -55,3 +55,10 @@ Each of the project's checks has been seen to fail on a bad input: ``scripts/xch
 a copy of a database with a cell moved into the notch and its limits tightened, and refused a limit
 loosened by the environment; the shift simulation failed on two broken chains in P4. The layout
 check's skew item also fails on this layout, and stands in ``signoff/pending``.
+
+The ``rtl`` miss, read in the synthesized netlist after this run: the blend keeps ``sum_q`` and
+``carry_q`` as unpacked arrays of one 28-bit word a component, and synthesis names their flops as one
+flattened vector. The netlist has ``carry_q[0][k]`` for k from 4 to 80 and ``sum_q[0][k]`` for k up to
+82, and no ``carry_q[1]`` or ``carry_q[2]``; the flop called ``carry_q[0][10]`` takes
+``save_carry[67]``. The check pairs registers by name, so it likely compares the RTL's bit 10 of
+component 0 with another bit. This is read from the netlist, not yet shown by a run. Packed arrays in ``hoc_blend`` would give both sides the same names.

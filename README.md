@@ -64,8 +64,12 @@ Open items:
 
 - `rtl` (sign-off): 43 registers of the blend's first component (its carry-save register and its
   quotient) have next states that differ from the RTL. The final netlist is proved equal to the
-  synthesized one, and the bench passes on both netlists from random starts, so the difference lies
-  between the RTL and synthesis; its cause is not found yet.
+  synthesized one, and the bench passes on both netlists from random starts. Reading the synthesized
+  netlist points to the names: synthesis names the blend's unpacked register arrays (`sum_q` and
+  `carry_q`, one 28-bit word a component) as one flattened vector, `carry_q[0][0..83]`, and the
+  register called `carry_q[0][10]` takes `save_carry[67]`, so the check likely pairs different bits.
+  Packed arrays in `hoc_blend` would keep the names; that RTL change, with this report as its reason,
+  and a new layout are next.
 - Clock skew (`make layout-check`): the core tree spreads 104.4 ps at SS and 93.3 ps at TT, over the
   plan's 10% of the period. The curve file's shadow gates drive nets of about 120 um, with up to 269 ps
   of slew at the tree's buffers, which the clock tree stage does not split; the register clock pins
