@@ -76,8 +76,10 @@ Open items:
   stay within 56 ps.
 - Setup and hold are met with little to spare (+7.2 ps and +1.3 ps), so any change to the layout needs the
   ECO stage again.
-- `make signoff` has been run on the build folder of this session, with every stage kept from its
-  earlier run; a run from a clean checkout (about two hours) has not been made.
+- `make signoff` ran in 20.5 minutes on this session's build folder, with every stage to the GDS kept
+  from run P9: sign-off OPEN (28 checks pass, `rtl` open), `SCAN PASS`, `XCHECK PASS`, and the
+  layout check failing on the skew above, so the target fails. A run from a clean checkout (about two
+  and a half hours) has not been made.
 - The SRAMs have typical views only, so paths through them, their power and the IR drop are
   estimates, as sign-off notes.
 
