@@ -59,10 +59,11 @@ module hoc_blend (
     end
   end
 
-  logic        weight_gclk;
-  logic [27:0] sum_q [COMPONENTS];
-  logic [27:0] carry_q [COMPONENTS];
-  logic [59:0] graphics_weight_q;
+  // Packed, since synthesis named an unpacked array's flops as one flattened vector
+  logic                        weight_gclk;
+  logic [COMPONENTS-1:0][27:0] sum_q;
+  logic [COMPONENTS-1:0][27:0] carry_q;
+  logic [59:0]                 graphics_weight_q;
 
   hoc_clock_gate u_weight_gate (
     .clk     (clk),
