@@ -672,11 +672,12 @@ in equal parts. The clock gates take ``scan_en`` on their ``SE`` pin.
 RTL freeze
 ==========
 
-The RTL is frozen as it stands in commit ``53f84c6``, where it last changed. The first full pass (scan
-chains, clock trees, routing, GDS and whole sign-off runs, runs P7 to P9) calls for one change that it
-did not make: sign-off's comparison of the final netlist with the RTL finds 43 registers of the blend's
-first component whose next states differ, while the final netlist is proved equal to the synthesized
-one and the bench passes on both. Synthesis names the blend's unpacked register arrays as one flattened
-vector, so the comparison likely pairs different bits. Packed arrays in ``hoc_blend`` would keep the
-names, and that report is the change's reason. After the freeze, an RTL change needs a reason from a
-report, a review finding or a failing test, and its commit message names that reason.
+The RTL is frozen as it stands in commit ``c42888a``. The first full pass (scan chains, clock trees,
+routing, GDS and whole sign-off runs, runs P7 to P9, on the RTL of ``53f84c6``) called for one change:
+sign-off's comparison of the final netlist with the RTL found 43 registers of the blend's first
+component whose next states differed, while the final netlist was proved equal to the synthesized one
+and the bench passed on both. Synthesis had named the blend's unpacked register arrays as one flattened
+vector, so the comparison paired different bits. The blend now declares them packed, and the
+comparison's register item passes on the synthesized netlist (run P10). After the freeze, an RTL change
+needs a reason from a report, a review finding or a failing test, and its commit message names that
+reason.

@@ -112,3 +112,13 @@ global-routing overflow. DRC is the router's markers and sign-off's deck.
      - 0 router markers, 0 judged DRC markers
      - 12,262
      - ``p9_eco_margin.rst``
+   * - P10
+     - ``c42888a`` (RTL), checked in a scratch clone
+     - synthesis and floorplan only, for the ``rtl`` check
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not reported
+     - ``p10_blend_names.rst``

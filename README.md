@@ -21,6 +21,10 @@ The figures below come from run P9, the first full pass with its ECO stage: the 
 run's verdict is SIGNOFF OPEN (27 checks pass, `rtl` is open), and each miss stands in
 `signoff/pending` with its figure. Bench, coverage and mutation figures are that run's too.
 
+The RTL has changed once since: commit `c42888a` declares the blend's carry-save registers as packed
+arrays, which the `rtl` check called for (run P10). That RTL has been synthesized and checked, not
+laid out; the next full pass lays it out.
+
 | Target | Required | Measured (run P9 unless named) | Source |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 889 ps, slack >= 0 | +7.2 ps at SS (func); +200 ps at FF | sign-off `slack` |
@@ -47,7 +51,7 @@ run's verdict is SIGNOFF OPEN (27 checks pass, `rtl` is open), and each miss sta
 
 The cell count is 57% above the plan's estimate of 48,000 at synthesis, with the sizing parameter
 `CURVE_ENTRIES` at 40, the smallest count that holds the three standard curves (32 cannot, see the
-block plan). The synthesis at 48 entries gave 79,575 cells. The larger units are the
+block plan). The synthesis at 48 entries gave 79,575 cells, and the RTL of `c42888a` gives 75,601 (run P10). The larger units are the
 BT.709-to-BT.2020 matrix (14,815 cells, nine 20 x 14 products), the curve file (13,512) and the
 graphics gain and blend (about 5,500 each). The layout adds about 9,000 hold buffers, nearly one for
 each link of the scan chains at the fast corner. The design is neither padded nor cut to meet the
@@ -56,20 +60,18 @@ estimate.
 The block is one flat level, so flat timing across a hierarchy does not apply to it, and sign-off's
 `levels` check reads not applicable.
 
-**RTL freeze.** The RTL is frozen as it stands in commit `53f84c6`, where it last changed; the block
-plan says so under *RTL freeze*. From now on an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit message.
+**RTL freeze.** The RTL is frozen as it stands in commit `c42888a`, after the one change that the
+first full pass called for; the block plan says so under *RTL freeze*. From now on an RTL change needs
+a reason from a report, a review finding or a failing test, named in its commit message.
 
 Open items:
 
-- `rtl` (sign-off): 43 registers of the blend's first component (its carry-save register and its
-  quotient) have next states that differ from the RTL. The final netlist is proved equal to the
-  synthesized one, and the bench passes on both netlists from random starts. Reading the synthesized
-  netlist points to the names: synthesis names the blend's unpacked register arrays (`sum_q` and
-  `carry_q`, one 28-bit word a component) as one flattened vector, `carry_q[0][0..83]`, and the
-  register called `carry_q[0][10]` takes `save_carry[67]`, so the check likely pairs different bits.
-  Packed arrays in `hoc_blend` would keep the names; that RTL change, with this report as its reason,
-  and a new layout are next.
+- `rtl` (sign-off): in the layout of run P9, 43 registers of the blend's first component have next
+  states that differ from the RTL. Synthesis had named the blend's unpacked register arrays as one
+  flattened vector (`carry_q[0][0..83]`; the flop called `carry_q[0][10]` took `save_carry[67]`), so
+  the check paired different bits. With the arrays packed (commit `c42888a`) every register pairs, and
+  the check's register item passes on the synthesized and floorplanned netlist (run P10). The row stays
+  in `signoff/pending` until that RTL is laid out and signed off.
 - Clock skew (`make layout-check`): the core tree spreads 104.4 ps at SS and 93.3 ps at TT, over the
   plan's 10% of the period. The curve file's shadow gates drive nets of about 120 um, with up to 269 ps
   of slew at the tree's buffers, which the clock tree stage does not split; the register clock pins
