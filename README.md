@@ -125,9 +125,9 @@ checks that the tools are present.
 | `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
 | `make signoff` | everything to the GDS, then the whole `signoff run` and the three checks above; fails if any fails |
 
-`make ci` passed in 29.5 minutes on a clean clone of commit `f05c6a3`, run as `.ci/run` with an empty
-environment and `HOME`, while another flow run shared the machine. Synthesis takes about 5 minutes
-and global placement about 16. `make signoff` fails while any of its checks misses, including a miss
+`make ci` passed in 25 minutes on a clean clone of commit `786d03d`, run as `.ci/run` with an empty
+environment and `HOME`. Synthesis takes about 5 minutes and global placement about 16.
+`make signoff` fails while any of its checks misses, including a miss
 that `signoff/pending` lists.
 
 `build/` is the only folder that the flow writes, and every result in it is rebuilt from committed
