@@ -127,8 +127,7 @@ checks that the tools are present.
 
 `make ci` passed in 25 minutes on a clean clone of commit `786d03d`, run as `.ci/run` with an empty
 environment and `HOME`. Synthesis takes about 5 minutes and global placement about 16.
-`make signoff` fails while any of its checks misses, including a miss
-that `signoff/pending` lists.
+`make signoff` fails while any of its checks misses, including a miss that `signoff/pending` lists.
 
 `build/` is the only folder that the flow writes, and every result in it is rebuilt from committed
 files. A stage reruns when the content of its inputs changes.
