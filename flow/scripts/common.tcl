@@ -5,17 +5,46 @@ set hoc_platform $::env(FLOW_HOME)/platforms/asap7
 set hoc_sdc [expr {[info exists ::env(HOC_SDC)] ? $::env(HOC_SDC) : "$hoc_root/constraints/jialing_hoc_func.sdc"}]
 source $hoc_root/flow/scripts/checks.tcl
 
-# Slow corner only. LVT comes first, so its units and its flops lead.
+# Stages up to placement read the slow corner only. Stages that repair hold set hoc_corners to
+# {slow fast} before hoc_load, since sign-off checks hold at both. The platform ships the fast RVT
+# simple cells twice, in two identical files, and the first in sorted order is read. The SRAMs' only
+# view is typical, so every corner reads that one. LVT comes first, so its units and its flops lead.
+set hoc_corners {slow}
+
 proc hoc_read_libraries {} {
-  global hoc_platform
+  global hoc_platform hoc_corners
   set folder $hoc_platform/lib/NLDM
-  foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $folder/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
+  set suffixes {slow SS typical TT fast FF}
+  set options {}
+  if {[llength $hoc_corners] > 1} {
+    define_corners {*}$hoc_corners
+  }
+  foreach corner $hoc_corners {
+    if {[llength $hoc_corners] > 1} {
+      set options [list -corner $corner]
+    }
+    set suffix [dict get $suffixes $corner]
+    foreach vt {L R SL} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty {*}$options [lindex [lsort [glob $folder/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]] 0]
+      }
+    }
+    read_liberty {*}$options $folder/fakeram_256x128.lib
+    read_liberty {*}$options $folder/fakeram_256x64.lib
+  }
+}
+
+# Worst setup and hold path at each loaded corner
+proc hoc_corner_slacks {} {
+  global hoc_corners
+  foreach corner $hoc_corners {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      puts [format "%s %s: worst slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+              [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+              [get_full_name [get_property $path endpoint]]]
     }
   }
-  read_liberty $folder/fakeram_256x128.lib
-  read_liberty $folder/fakeram_256x64.lib
 }
 
 proc hoc_set_dont_use {} {

@@ -1,31 +1,8 @@
 # Timing repair of the detailed-routed jialing_hoc on parasitics extracted from its wires
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 
-# Slow and fast corners, read as in the clock tree and global route stages
-proc hoc_read_libraries {} {
-  global hoc_platform
-  set folder $hoc_platform/lib/NLDM
-  define_corners slow fast
-  foreach {corner suffix} {slow SS fast FF} {
-    foreach vt {L R SL} {
-      foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty -corner $corner [lindex [lsort [glob $folder/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]] 0]
-      }
-    }
-    read_liberty -corner $corner $folder/fakeram_256x128.lib
-    read_liberty -corner $corner $folder/fakeram_256x64.lib
-  }
-}
-
-proc hoc_corner_slacks {} {
-  foreach corner {slow fast} {
-    foreach side {max min} {
-      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-      puts [format "%s %s: worst slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-              [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-              [get_full_name [get_property $path endpoint]]]
-    }
-  }
+proc hoc_timing_summary {} {
+  hoc_corner_slacks
   report_tns
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -38,6 +15,7 @@ proc hoc_read_parasitics {spef} {
   }
 }
 
+set hoc_corners {slow fast}
 hoc_load
 set block [hoc_block]
 set output_base [file rootname $::env(HOC_OUTPUT)]
@@ -46,7 +24,7 @@ hoc_read_sdc $hoc_sdc
 set_propagated_clock [all_clocks]
 hoc_read_parasitics $::env(HOC_SPEF)
 puts "before repair, extracted"
-hoc_corner_slacks
+hoc_timing_summary
 
 # Each net's pins and each cell's place and master, to find what the repair touches
 proc hoc_snapshot {} {

@@ -1,34 +1,8 @@
 # Global routing of jialing_hoc and timing on its parasitics
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 
-# Slow and fast corners, as in the clock tree stage. The fast RVT simple cells come in two identical
-# files, and one of them is read.
-proc hoc_read_libraries {} {
-  global hoc_platform
-  set folder $hoc_platform/lib/NLDM
-  define_corners slow fast
-  foreach {corner suffix} {slow SS fast FF} {
-    foreach vt {L R SL} {
-      foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty -corner $corner [lindex [lsort [glob $folder/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]] 0]
-      }
-    }
-    read_liberty -corner $corner $folder/fakeram_256x128.lib
-    read_liberty -corner $corner $folder/fakeram_256x64.lib
-  }
-}
-
-proc hoc_corner_slacks {} {
-  foreach corner {slow fast} {
-    foreach side {max min} {
-      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-      puts [format "%s %s: worst slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-              [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-              [get_full_name [get_property $path endpoint]]]
-    }
-  }
-}
-
+# Hold is repaired at both corners, as sign-off checks it.
+set hoc_corners {slow fast}
 hoc_load
 set block [hoc_block]
 set output_base [file rootname $::env(HOC_OUTPUT)]
