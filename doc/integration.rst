@@ -1,0 +1,362 @@
+==============================
+Jialing-HOC integration notes
+==============================
+
+``jialing_hoc`` is the HDR graphics overlay composer of the display path, delivered as one flat ASAP7
+hard macro. It takes video from the adjacent pipeline on its west edge, graphics from the fetch engine
+on its south edge and control over AHB-Lite on the west edge, and it gives the composed video to the
+display encoder, whose hard macro sits in the notch of our L-shaped outline. The SoC has one instance.
+This note is for placing and connecting that instance at the top level. Unless a figure names another
+run, it comes from run P9, the first full pass with its ECO stage, whose layout was built from the RTL
+before the freeze (commit ``53f84c6``). Run P9 is not signed off, as the README's Status section says.
+
+Placement
+=========
+
+The outline is a rectangle of 234.360 x 167.400 um (39,232 um2) with its northeast corner cut out for
+the encoder. The notch is 93.744 x 75.330 um and spans (140.616, 92.070) to (234.360, 167.400) in the
+block's coordinates, with the origin at the lower left corner. The outline is fixed at RTL freeze.
+
+The block is placed in orientation R0 (N), with the notch at the northeast. The encoder is placed
+first, and our instance goes around it so that the notch's west and south inner edges meet the
+encoder's west and south sides, where the output pins face each other. The block was laid out and
+checked in R0 only. In any other orientation the notch and the output order move, and the encoder must
+be turned with them.
+
+Inside the block nothing is placed or routed in the notch, and cells stay 1.08 um away from it. The LEF
+abstract obstructs M1 to M7 over the L only and leaves the notch free. Note that its SIZE is still the
+bounding rectangle, because the kit's technology LEF defines no OVERLAP layer. A top-level placer or
+checker that reads the LEF therefore sees the encoder inside our box, and the overlap must be allowed
+there.
+
+Pins
+====
+
+Signal pins are 0.192 um deep and 0.024 um wide, on the routing tracks of their layer, and touch the
+outline. There are 321 signal pins and two supply ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Ports, in order
+   * - west
+     - M4
+     - y from 165.420 down to 88.092, above the line buffer SRAMs
+     - 87 AHB-Lite ports and ``irq`` (``ahb_hsel`` at the top, ``irq`` at 120.492), ``fabric_clk``
+       (119.964), ``fabric_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``,
+       ``core_rst_n``, ``core_clk`` (108.972), then video in from ``s_video_tready`` (108.444) to
+       ``s_video_tdata[35]`` at the bottom
+   * - south
+     - M5
+     - x from 91.980 to 230.364, east of the line buffer
+     - ``s_gfx_tdata[0..127]`` from west to east, then ``s_gfx_tvalid``, ``s_gfx_tuser``,
+       ``s_gfx_tlast``, ``s_gfx_tready``
+   * - notch, west inner edge
+     - M4
+     - x 140.520, y from 121.452 down to 94.092
+     - output order 0 to 19 (see below)
+   * - notch, south inner edge
+     - M5
+     - y 91.974, x from 142.620 to 169.980
+     - output order 20 to 39
+
+The output pins run down the notch's west edge to its inner corner and then east along its south edge,
+at a pitch of 1.44 um, with 2 um kept clear at the corner. This order is the one the encoder's pins
+must follow. The pin stage writes it as ``jialing_hoc.m_video_order.csv`` for the hand-off, and the
+table below is that file from run P9. Positions are pin centres.
+
+.. csv-table::
+   :header: Order, Port, Edge, x (um), y (um), Layer
+   :widths: 8, 26, 16, 12, 12, 8
+
+   0, ``m_video_tready``, notch west, 140.520, 121.452, M4
+   1, ``m_video_tvalid``, notch west, 140.520, 120.012, M4
+   2, ``m_video_tuser``, notch west, 140.520, 118.572, M4
+   3, ``m_video_tlast``, notch west, 140.520, 117.132, M4
+   4, ``m_video_tdata[0]``, notch west, 140.520, 115.692, M4
+   5, ``m_video_tdata[1]``, notch west, 140.520, 114.252, M4
+   6, ``m_video_tdata[2]``, notch west, 140.520, 112.812, M4
+   7, ``m_video_tdata[3]``, notch west, 140.520, 111.372, M4
+   8, ``m_video_tdata[4]``, notch west, 140.520, 109.932, M4
+   9, ``m_video_tdata[5]``, notch west, 140.520, 108.492, M4
+   10, ``m_video_tdata[6]``, notch west, 140.520, 107.052, M4
+   11, ``m_video_tdata[7]``, notch west, 140.520, 105.612, M4
+   12, ``m_video_tdata[8]``, notch west, 140.520, 104.172, M4
+   13, ``m_video_tdata[9]``, notch west, 140.520, 102.732, M4
+   14, ``m_video_tdata[10]``, notch west, 140.520, 101.292, M4
+   15, ``m_video_tdata[11]``, notch west, 140.520, 99.852, M4
+   16, ``m_video_tdata[12]``, notch west, 140.520, 98.412, M4
+   17, ``m_video_tdata[13]``, notch west, 140.520, 96.972, M4
+   18, ``m_video_tdata[14]``, notch west, 140.520, 95.532, M4
+   19, ``m_video_tdata[15]``, notch west, 140.520, 94.092, M4
+   20, ``m_video_tdata[16]``, notch south, 142.620, 91.974, M5
+   21, ``m_video_tdata[17]``, notch south, 144.060, 91.974, M5
+   22, ``m_video_tdata[18]``, notch south, 145.500, 91.974, M5
+   23, ``m_video_tdata[19]``, notch south, 146.940, 91.974, M5
+   24, ``m_video_tdata[20]``, notch south, 148.380, 91.974, M5
+   25, ``m_video_tdata[21]``, notch south, 149.820, 91.974, M5
+   26, ``m_video_tdata[22]``, notch south, 151.260, 91.974, M5
+   27, ``m_video_tdata[23]``, notch south, 152.700, 91.974, M5
+   28, ``m_video_tdata[24]``, notch south, 154.140, 91.974, M5
+   29, ``m_video_tdata[25]``, notch south, 155.580, 91.974, M5
+   30, ``m_video_tdata[26]``, notch south, 157.020, 91.974, M5
+   31, ``m_video_tdata[27]``, notch south, 158.460, 91.974, M5
+   32, ``m_video_tdata[28]``, notch south, 159.900, 91.974, M5
+   33, ``m_video_tdata[29]``, notch south, 161.340, 91.974, M5
+   34, ``m_video_tdata[30]``, notch south, 162.780, 91.974, M5
+   35, ``m_video_tdata[31]``, notch south, 164.220, 91.974, M5
+   36, ``m_video_tdata[32]``, notch south, 165.660, 91.974, M5
+   37, ``m_video_tdata[33]``, notch south, 167.100, 91.974, M5
+   38, ``m_video_tdata[34]``, notch south, 168.540, 91.974, M5
+   39, ``m_video_tdata[35]``, notch south, 169.980, 91.974, M5
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are the only supply ports, and their pins are the grid's M9 straps: 11 straps of
+each net, 1.6 um wide and vertical, 21.6 um apart for one net, with each ``VSS`` strap 3.2 um (centre to
+centre) west of a ``VDD`` strap. The seven pairs west of the notch run the full height of the core (y
+1.071 to 166.329). The four pairs under the notch (x 155 to 225) end at y 91.070, 1 um below it. M8
+carries the grid's horizontal straps, and no signal runs above M7. The top's grid must reach every M9
+strap, because the drop below was found with each strap fed over its length.
+
+Sign-off's static analysis of run P9 found 1.3% (9.1 mV of the typical corner's 0.7 V) on each rail,
+at the workload's power of 66.0 mW and with 3 mW for each of the five SRAMs, as the specification's
+limits assume. Drops of the levels add up, so of the chip's 3% per rail the block takes 1.3%, and the
+top's grid down to our M9 pins may take 1.7% (about 11.9 mV).
+
+Clocks
+======
+
+``core_clk`` (889 ps) and ``fabric_clk`` (2.5 ns) are asynchronous to each other. Each has its own tree
+inside the block, and the SRAMs hang on the ``core_clk`` register tree. The top's tree should deliver
+each clock to our port earlier than to the neighbouring registers by our mean insertion delay, which
+is the clock arrival at our register clock pins measured from the port. The layout check of run P9
+(``make layout-check``, extracted parasitics, ``func`` mode) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - ``core_clk``
+     - SS
+     - 392.2
+     - 421.0
+     - 496.6
+     - 104.4
+   * - ``core_clk``
+     - TT
+     - 292.1
+     - 317.1
+     - 385.4
+     - 93.3
+   * - ``core_clk``
+     - FF
+     - 236.1
+     - 258.6
+     - 324.5
+     - 88.4
+   * - ``fabric_clk``
+     - SS
+     - 78.9
+     - 80.5
+     - 82.9
+     - 4.0
+   * - ``fabric_clk``
+     - TT
+     - 55.5
+     - 57.1
+     - 59.3
+     - 3.8
+   * - ``fabric_clk``
+     - FF
+     - 42.6
+     - 44.2
+     - 46.4
+     - 3.7
+
+The SRAM clock pins arrive within 6 ps before and 22 ps after the register mean at every corner. The
+``core_clk`` spread is over the plan's 10% of the period at SS and TT. Its latest registers are in the
+curve file, well inside the block, and sign-off's clock check of the same run, which holds the
+registers on port paths near the mean arrival, passed.
+
+Port budgets
+============
+
+The port budgets are the time outside the block, measured from the clock edge at the register nearest
+the mean arrival above, at each corner. So a budget holds at the top only when the neighbour's
+registers see the edge together with ours, which the top's tree arranges with the mean insertion
+delay. Every input is
+driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF. Timing is at SS (0.63 V, 100 C) with 5%
+OCV, and hold also at TT and FF. Uncertainty is 27 ps (``core_clk``) and 75 ps (``fabric_clk``) for
+setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, inputs and outputs (ps)
+     - ``shift`` (ps)
+   * - ``s_video_tdata``, ``s_video_tvalid``, ``s_video_tuser``, ``s_video_tlast``, ``s_video_tready``
+     - ``core_clk``
+     - 356
+     - 356
+   * - ``s_gfx_*``
+     - ``core_clk``
+     - 444
+     - 444
+   * - ``m_video_*``
+     - ``core_clk``
+     - 311
+     - 311
+   * - ``ahb_*``, ``irq``
+     - ``fabric_clk``
+     - 1,375
+     - 1,375
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``fabric_clk``
+     - 1,375
+     - 4,000
+   * - ``scan_in[1..7]``, ``scan_out[1..7]``
+     - ``core_clk``
+     - 356
+     - 4,000
+   * - ``scan_en``
+     - both
+     - held at 0
+     - 4,000
+   * - ``scan_mode``
+     -
+     - held at 0
+     - held at 1
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - asynchronous
+     - one period of its clock to the synchronizer, no hold check
+     - one shift period
+
+The minimum external delay of every timed port is 0. In ``shift`` both clock ports carry the tester's
+10 ns clock, and the functional ports keep their ``func`` budgets. Sign-off's timing of run P9 passed
+in both modes with these budgets. The worst setup slack was +7.2 ps (``func``, SS) and the worst hold
+slack +1.3 ps (FF).
+
+Resets
+======
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Each must stay low for at least
+20 ns (8 ``fabric_clk`` and 22.5 ``core_clk`` cycles), alone or together, with both clocks running,
+and ``scan_mode`` must be 0, because scan mode holds the synchronized resets inactive. A reset is
+asserted and released on its domain's own clock through a two-stage synchronizer. The ready and valid
+outputs of the core domain are 0 from the third rising edge of ``core_clk`` after ``core_rst_n``
+falls.
+
+At power-up both resets are applied together and may be released in either order:
+
+1. The core domain leaves reset on the third rising edge of ``core_clk`` after ``core_rst_n`` rises.
+   It comes up in ``BYPASS``, waiting for a start of frame, with ``s_gfx_tready`` at 0.
+2. The AHB-Lite master must not start a transfer in the first three ``fabric_clk`` cycles after
+   ``fabric_rst_n`` rises. Accesses get ERROR until the fabric domain sees the core out of reset, up
+   to three ``fabric_clk`` cycles after the core's synchronizer releases.
+3. Software programs the curve entries and settings, clears ``CONTROL.BYPASS`` and writes ``COMMIT``.
+   The new settings apply at the next start of frame.
+
+A core reset alone ends the frame in progress and returns the core to step 1, while AHB-Lite accesses
+get ERROR. A fabric reset alone returns the AHB-Lite slave to idle, and the core goes on composing. The
+outcome of each access around a reset is given in *Jialing-HOC interface specification*, section
+Resets.
+
+Scan
+====
+
+Every flop is a scan flop (``SDFH``) on one of eight chains, and no chain crosses domains. Chain 0
+holds the fabric domain and is shifted by ``fabric_clk``, and chains 1 to 7 hold the core domain and
+are shifted by ``core_clk``. ``SDFH`` has only an inverted output, so each stage inverts, and a chain
+of odd length gives its input inverted at ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in``, ``scan_out``
+     - Domain
+     - Stages (run P9)
+     - At ``scan_out``
+   * - 0
+     - bit 0
+     - ``fabric_clk``
+     - 93
+     - inverted
+   * - 1, 4
+     - bits 1 and 4
+     - ``core_clk``
+     - 1,536
+     - as shifted in
+   * - 2, 3, 5, 6, 7
+     - bits 2, 3, 5, 6 and 7
+     - ``core_clk``
+     - 1,535
+     - inverted
+
+To shift, the tester drives both clock ports from one 10 ns clock and holds ``scan_mode`` and
+``scan_en`` at 1. ``scan_mode`` stays at 1 through the test, which holds the synchronized resets
+inactive. Each rising edge moves every chain by one stage, so 1,536 edges load the longest chain. The
+clock gates take ``scan_en`` on their test enable, so every register is clocked during shift.
+``scan_en`` goes to 0 for capture, which runs at functional speed and is covered by the ``func`` timing.
+In functional use ``scan_mode`` and ``scan_en`` are tied to 0. The shift simulation through every chain
+of the final layout (``make scan-sim-final``) passed on run P9 with 10,840 stages and 1,792 shift
+cycles.
+
+Views
+=====
+
+``make views`` builds the hand-off views from the final layout into ``build/views/``. The text views
+(LEF, Liberty, SDC and the output order) are also committed in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents and how it is written
+   * - LEF abstract
+     - pins as in the layout, supply pins on M9 only, M1 to M7 obstructed over the L, M8 obstructed
+       by the grid's straps, the notch free
+   * - Liberty at SS, TT and FF
+     - one timing model a corner, each written by a separate run of the tool with only that corner's
+       libraries loaded, from the extracted parasitics with the clock trees built (propagated clocks),
+       and from an SDC without ``set_driving_cell``, which would otherwise add the clock port's driver
+       to every arc
+   * - netlists
+     - Verilog of the final layout, one without physical cells (fill, decap, taps) and one with them and
+       the supply connections
+   * - SPEF
+     - parasitics extracted from the final routes with the kit's rules
+   * - SDC
+     - the constraints of the modes ``func`` and ``shift`` as the block was closed to them
+   * - output order
+     - ``jialing_hoc.m_video_order.csv``, as in the table above
+
+The GDS is streamed from the final layout by ``make gds``. The SRAMs have no layout in the kit, so they
+are empty cells in it.
+
+What was not checked
+====================
+
+* The SRAMs have typical views only. Every corner of the block's timing uses them with a 10% derate,
+  so paths through them, their power and the drop they cause are estimates, and the Liberty views
+  carry the same typical SRAM timing at every corner.
+* The static drop was found at the typical corner with each M9 strap fed over its length. Dynamic drop
+  and current density were not judged.
+* The kit has no antenna rules, so antennas were not checked. The kit's DRC deck reports 40,510
+  markers of the kinds that stock blocks also have, and none of another kind (run P9).
+* The ``core_clk`` spread is over its budget at SS and TT (run P9), as listed above.
+* The figures are of run P9, whose layout is of the RTL before the freeze. The layout of the frozen
+  RTL (commit ``c42888a``) is not described here.
+* The views have not been read into a top-level design in this project.
