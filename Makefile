@@ -30,6 +30,7 @@ coverage:
 
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/views.mk
 
 # The committed vectors must be what the model makes of the committed scenarios.
 cases-check:
@@ -41,15 +42,17 @@ cases-check:
 	done
 	@echo "cases-check: $(words $(CASE_SPECS)) cases match the model"
 
-curve-file-report: place
-	env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_PLACED_ODB) HOC_REPORT=build/place/reports/curve_file.txt \
-		openroad -exit -no_init -threads $(THREADS) -log build/place/reports/curve_file.log scripts/curve_file_report.tcl
-	@cat build/place/reports/curve_file.txt
+# Area and read-path slack of the curve file on the final layout, at SS with extracted parasitics
+curve-file-report: final-spef
+	mkdir -p $(HOC_FINAL)/reports
+	env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_SPEF=$(HOC_FINAL_SPEF) HOC_REPORT=$(HOC_FINAL)/reports/curve_file.txt \
+		openroad -exit -no_init -threads $(THREADS) -log $(HOC_FINAL)/reports/curve_file.log scripts/curve_file_report.tcl
+	@sed -n '1,/^$$/p' $(HOC_FINAL)/reports/curve_file.txt
 
 # Scan chains are stitched on the placed database by location, then simulated in shift.
 HOC_SCAN_ODB := build/scan/jialing_hoc.scan.odb
 scan: place
-	@$(call hoc_openroad_stage,scan_stitch,scan_stitch.tcl,$(HOC_PLACED_ODB),$(CURDIR)/$(HOC_SCAN_ODB))
+	@$(call hoc_openroad_stage,scan_stitch,scan_stitch.tcl,$(HOC_PLACED_ODB),$(CURDIR)/$(HOC_SCAN_ODB),$(HOC_SCAN_SCRIPTS))
 
 scan-sim: scan
 	$(PYTHON) scripts/scan_shift_sim.py --db $(HOC_SCAN_ODB) --chains build/scan/jialing_hoc.scan_chains.csv \
@@ -57,7 +60,7 @@ scan-sim: scan
 
 # The same shift through the final layout, with the clock trees and the hold buffers on the chains
 scan-sim-final: final
-	$(PYTHON) scripts/scan_shift_sim.py --db $(HOC_FINAL_ODB) --chains build/scan/jialing_hoc.scan_chains.csv \
+	$(PYTHON) scripts/scan_shift_sim.py --db $(HOC_FINAL_ODB) --chains $(HOC_CHAINS) \
 		--out build/final/scan_sim --jobs 6
 
 # Four-state reset check in Icarus, on the synthesized netlist since Icarus cannot elaborate the RTL

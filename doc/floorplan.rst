@@ -12,9 +12,11 @@ figures below are the ones that the floorplan stage printed for the trial synthe
 Outline
 =======
 
-The L's area is set by 53% utilization of standard cells and macros over the L, not over the bounding
-rectangle. Synthesis gave 10,219 um2 of standard cells, and the five SRAMs are 6,320 um2
-(four of 16.72 x 84 um and one of 16.72 x 42 um).
+The L's area is set by 53% utilization of standard cells and macros over the core's L, not over the
+bounding rectangle. Synthesis gave 10,219 um2 of standard cells, and the five SRAMs are 6,320 um2
+(four of 16.72 x 84 um and one of 16.72 x 42 um). The die is a 1.4:1 rectangle h high less its
+northeast 40% x 45%, and the core sits 1.08 um inside the die on every side, so we solve for the die
+height with the core's L and then add the margin back.
 
 .. list-table::
    :header-rows: 1
@@ -22,24 +24,35 @@ rectangle. Synthesis gave 10,219 um2 of standard cells, and the five SRAMs are 6
    * - Figure
      - Derivation
      - Value
-   * - L area
+   * - core L area
      - (10,219 + 6,320) / 0.53
-     - 31,207 um2 (31,307 after rounding to rows and sites)
-   * - bounding area
-     - L area / (1 - 0.40 x 0.45), since the notch takes 18%
-     - 38,057 um2
-   * - height
-     - sqrt(bounding area / 1.4)
+     - 31,207 um2
+   * - die height
+     - (1.4 h - 2.16)(h - 2.16) - 0.18 x 1.4 h\ :sup:`2` = 31,207 gives 167.14 um, rounded up to an even
+       number of rows (0.54 um)
      - 167.4 um
-   * - width
-     - 1.4 x height
-     - 234.4 um
+   * - die width
+     - 1.4 x 167.4, on the 0.054 um site grid
+     - 234.36 um
+   * - die area
+     - 234.36 x 167.4
+     - 39,232 um2
+   * - core rectangle
+     - the die less 1.08 um on each side
+     - 232.2 x 165.24 um (38,369 um2)
    * - notch
-     - 40% of the width by 45% of the height, at the northeast corner
-     - 93.7 x 75.3 um
+     - 40% of the die's width by 45% of its height, on the site and row grids
+     - 93.74 x 75.33 um
+   * - core L area after rounding
+     - 38,369 - 93.74 x 75.33
+     - 31,307 um2
    * - utilization at the floorplan
-     - cells and macros over the L
+     - cells and macros over the core's L
      - 52.8%
+
+The outline was fixed at RTL freeze: the floorplan stage now sets the die to 234.36 x 167.4 um and
+reports the utilization that the synthesized netlist gives on it. The die area is within the sign-off
+limit of 39,240 um2.
 
 The notch is held out of the block by removing the rows there and by hard placement and routing
 blockages on every signal layer, and no pin is placed on it. The core is 1.08 um inside the outline.

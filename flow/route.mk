@@ -1,7 +1,11 @@
 # Clock trees, routing, fill and the GDS of jialing_hoc, included by the top Makefile after flow.mk
 
 HOC_CTS := $(HOC_BUILD)/cts
+HOC_TREE_ODB := $(HOC_CTS)/jialing_hoc.tree.odb
+HOC_ORDERED_ODB := $(HOC_CTS)/jialing_hoc.ordered.odb
 HOC_CTS_ODB := $(HOC_CTS)/jialing_hoc.cts.odb
+HOC_CHAINS := $(HOC_CTS)/jialing_hoc.scan_chains.csv
+HOC_SCAN_SCRIPTS := $(wildcard $(HOC_SCRIPTS)/scan_common.tcl)
 HOC_ROUTE := $(HOC_BUILD)/route
 HOC_GRT_ODB := $(HOC_ROUTE)/jialing_hoc.grt.odb
 HOC_DRT_ODB := $(HOC_ROUTE)/jialing_hoc.route.odb
@@ -10,6 +14,7 @@ HOC_ECO_ODB := $(HOC_ROUTE)/jialing_hoc.eco.odb
 HOC_FINAL := $(HOC_BUILD)/final
 HOC_FINAL_ODB := $(HOC_FINAL)/jialing_hoc.odb
 HOC_GDS := $(HOC_FINAL)/jialing_hoc.gds
+HOC_FINAL_SPEF := $(HOC_FINAL)/jialing_hoc.extracted.spef
 
 HOC_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HOC_LEFS := $(HOC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -17,11 +22,14 @@ HOC_LEFS := $(HOC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(HOC_PLATFORM)/lef/fakeram_256x128.lef $(HOC_PLATFORM)/lef/fakeram_256x64.lef
 HOC_CELL_GDS := $(foreach vt,L R SL,$(HOC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts global-route detail-route eco final gds
+.PHONY: cts global-route detail-route eco final final-spef gds
 
-# The trees are built on the stitched database, so that the shift paths get hold repair.
+# The trees are built on the stitched database. The chains are then put in tree order, and timing
+# is repaired with the trees in place, so that the shift paths get hold repair.
 cts: scan
-	@$(call hoc_openroad_stage,cts,cts.tcl,$(HOC_BUILD)/scan/jialing_hoc.scan.odb,$(HOC_CTS_ODB))
+	@$(call hoc_openroad_stage,cts,cts.tcl,$(HOC_BUILD)/scan/jialing_hoc.scan.odb,$(HOC_TREE_ODB))
+	@$(call hoc_openroad_stage,scan_order,scan_order.tcl,$(HOC_TREE_ODB),$(HOC_ORDERED_ODB),$(HOC_SCAN_SCRIPTS))
+	@$(call hoc_openroad_stage,cts_repair,cts_repair.tcl,$(HOC_ORDERED_ODB),$(HOC_CTS_ODB))
 
 # Fails on overflow and on any guide above M7, after writing its database and reports.
 global-route: cts
@@ -42,6 +50,10 @@ eco: detail-route
 
 final: eco
 	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_ECO_ODB),$(HOC_FINAL_ODB))
+
+# Parasitics of the final layout, for the reports and views that chip integration reads
+final-spef: final
+	@$(call hoc_openroad_stage,final_extract,extract.tcl,$(HOC_FINAL_ODB),$(HOC_FINAL_SPEF))
 
 # The GDS is streamed from the final DEF with the platform's technology file. The SRAMs have no
 # layout in the kit, so they stay empty cells, which sign-off reads as black boxes.

@@ -18,26 +18,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cells and macros fill 53% of the core's L. The outline is a 1.4:1 rectangle less its northeast
-# 40% x 45%, and the core sits 1.08 um (four rows) inside it, along the notch too, so that no rail or
-# cell reaches the outline. Height is rounded up to an even row count, so that every row pair shares
-# its rails.
-set utilization 0.53
-set aspect 1.4
-set notch_width_share 0.40
-set notch_height_share 0.45
+# The outline was fixed at RTL freeze, where cells and macros filled 53% of the core's L: a 1.4:1
+# rectangle of 234.36 x 167.4 um less its northeast 40% x 45%, with the core 1.08 um (four rows)
+# inside it, along the notch too, so that no rail or cell reaches the outline. The height is an even
+# row count, so that every row pair shares its rails.
+set width 234.36
+set height 167.4
 set margin 1.08
 set row_height 0.270
 set site_width 0.054
-set target [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {$aspect - $notch_width_share * $notch_height_share * $aspect}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-set width [expr {round($aspect * $height / $site_width) * $site_width}]
-set notch_width [expr {round($notch_width_share * $width / $site_width) * $site_width}]
-set notch_height [expr {round($notch_height_share * $height / $row_height) * $row_height}]
+set notch_width [expr {round(0.40 * $width / $site_width) * $site_width}]
+set notch_height [expr {round(0.45 * $height / $row_height) * $row_height}]
 set notch_x1 [expr {$width - $notch_width}]
 set notch_y1 [expr {$height - $notch_height}]
 set l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
