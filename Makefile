@@ -73,13 +73,14 @@ layout-check: final
 	env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_REPORT=$(HOC_BUILD)/layout_check/report.txt \
 		scripts/check_layout.sh
 
-# From a clean checkout to the GDS, then the whole sign-off and the project's own checks. Every check
-# runs even where an earlier one failed, and the target fails if any did. Sign-off passes with items
-# open only where each is listed in signoff/pending.
-signoff: gds
+# From a clean checkout to the GDS and the hand-off views, then the whole sign-off, which compares the
+# committed views with the rebuilt ones, and the project's own checks and reports. Every check runs
+# even where an earlier one failed, and the target fails if any did. Sign-off passes with items open
+# only where each is listed in signoff/pending.
+signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in scan-sim-final xcheck layout-check; do \
+	for check in scan-sim-final xcheck layout-check liberty-check curve-file-report; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -669,6 +669,13 @@ Full scan uses ``SDFH`` flops, swapped in and stitched by the project's own data
 chains and none crosses domains. Chain 0 holds the fabric domain, and chains 1 to 7 hold the core domain
 in equal parts. The clock gates take ``scan_en`` on their ``SE`` pin.
 
+Chains are first stitched by location on the placed database, which sets each chain's members. Once
+the clock trees are built, each chain is put in the order of its part of the tree, so that neighbours
+in a chain share as much of their clock path as the wire allows. A link between flops on one leaf net
+never missed hold at the fast corner, while links between leaves missed on the on-chip variation of the
+clock path that they do not share, even with equal arrivals. No chain ends on a synchronizer's first
+stage.
+
 RTL freeze
 ==========
 

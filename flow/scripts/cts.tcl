@@ -215,6 +215,89 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
   -sink_clustering_max_diameter 30 -apply_ndr none -repair_clock_nets -dont_use_dummy_load \
   -clk_nets [list [$hub_net getName] [$fabric_net getName]]
 
+# sinks off their leaves
+# The tree builder's branch points can fall in the notch, and legalizing moved one leaf buffer 120 um
+# from the gate it drives (135.6 ps of slew at SS after routing). It also hangs a few registers on
+# upper nets beside buffers, a level early. Each such sink moves to the leaf net whose driver lies
+# nearest, and a buffer left without loads goes.
+hoc_global_connect
+detailed_placement
+
+proc hoc_leaf_nets {} {
+  set leaves {}
+  foreach net [[hoc_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![hoc_is_repeater [$driver getInst]]} continue
+    if {[string match core_clk_trunk_* [[$driver getInst] getName]]} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [hoc_is_repeater [$iterm getInst]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set sink_reach [hoc_to_dbu 30]
+set strays {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![hoc_is_repeater [$driver getInst]]} continue
+  if {[string match core_clk_trunk_* [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set upper 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [hoc_is_repeater [$iterm getInst]]} {
+      set upper 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [hoc_is_repeater [$iterm getInst]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$upper || abs($x - $driver_x) + abs($y - $driver_y) > $sink_reach} {
+      lappend strays $iterm
+    }
+  }
+}
+set leaves [hoc_leaf_nets]
+set emptied 0
+foreach iterm $strays {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net $leaves {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  puts [format "%s/%s moved from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$old getName] [[lindex $best 1] getName] [hoc_um [lindex $best 0]]]
+  set loads 0
+  foreach other [$old getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    set leaves [lsearch -all -inline -not -exact $leaves $old]
+    set buffer [[$old getFirstOutput] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    incr emptied
+  }
+}
+puts "sinks moved to a nearer leaf: [llength $strays], buffers left without loads: $emptied"
+
 # slow nets
 # The tree builder's upper nets reach up to 15 buffers over a quarter of the block, with up to 89 ps
 # of slew at their loads. A net whose slowest load is over 40 ps is split along its longer side, and
