@@ -56,13 +56,14 @@ proc hoc_snapshot {} {
 }
 lassign [hoc_snapshot] cells_before nets_before
 
-# Slews first, then setup with 5 ps to spare, since a clock gate's enable lost 5.6 ps between the
-# parasitics read here and sign-off's after the new routes (run P12), then hold with 5 ps to spare
-# (3 ps left one fast-corner endpoint 0.005 ps short at sign-off). The scan enable's case is lifted for slews and
-# hold, as in the earlier stages, so that the shift paths are repaired too.
+# Slews first, with 10% to spare, since the new routes took four copied gates' enables from under
+# the limit to 328 ps at sign-off (run P13). Then setup with 5 ps to spare, since a gate's enable
+# lost 5.6 ps between the parasitics read here and sign-off's (run P12), then hold with 5 ps to spare
+# (3 ps left one fast-corner endpoint 0.005 ps short at sign-off). The scan enable's case is lifted
+# for slews and hold, as in the earlier stages, so that the shift paths are repaired too.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
