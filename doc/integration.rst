@@ -7,8 +7,8 @@ hard macro. It takes video from the adjacent pipeline on its west edge, graphics
 on its south edge and control over AHB-Lite on the west edge, and it gives the composed video to the
 display encoder, whose hard macro sits in the notch of our L-shaped outline. The SoC has one instance.
 This note is for placing and connecting that instance at the top level. Unless a figure names another
-run, it comes from run P9, the first full pass with its ECO stage, whose layout was built from the RTL
-before the freeze (commit ``53f84c6``). Run P9 is not signed off, as the README's Status section says.
+run, it comes from run P14, the layout of the frozen RTL (commit ``c42888a``) that the README's Status
+section reports.
 
 Placement
 =========
@@ -66,7 +66,7 @@ outline. There are 321 signal pins and two supply ports.
 The output pins run down the notch's west edge to its inner corner and then east along its south edge,
 at a pitch of 1.44 um, with 2 um kept clear at the corner. This order is the one the encoder's pins
 must follow. The pin stage writes it as ``jialing_hoc.m_video_order.csv`` for the hand-off, and the
-table below is that file from run P9. Positions are pin centres.
+table below is that file from run P14. Positions are pin centres.
 
 .. csv-table::
    :header: Order, Port, Edge, x (um), y (um), Layer
@@ -123,8 +123,8 @@ centre) west of a ``VDD`` strap. The seven pairs west of the notch run the full 
 carries the grid's horizontal straps, and no signal runs above M7. The top's grid must reach every M9
 strap, because the drop below was found with each strap fed over its length.
 
-Sign-off's static analysis of run P9 found 1.3% (9.1 mV of the typical corner's 0.7 V) on each rail,
-at the workload's power of 66.0 mW and with 3 mW for each of the five SRAMs, as the specification's
+Sign-off's static analysis of run P14 found 1.29% (9.0 mV of the typical corner's 0.7 V) at most, on ``VSS``, at the workload's power of 60.2 mW and with
+3 mW for each of the five SRAMs, as the specification's
 limits assume. Drops of the levels add up, so of the chip's 3% per rail the block takes 1.3%, and the
 top's grid down to our M9 pins may take 1.7% (about 11.9 mV).
 
@@ -134,7 +134,7 @@ Clocks
 ``core_clk`` (889 ps) and ``fabric_clk`` (2.5 ns) are asynchronous to each other. Each has its own tree
 inside the block, and the SRAMs hang on the ``core_clk`` register tree. The top's tree should deliver
 each clock to our port earlier than to the neighbouring registers by our mean insertion delay, which
-is the clock arrival at our register clock pins measured from the port. The layout check of run P9
+is the clock arrival at our register clock pins measured from the port. The layout check of run P14
 (``make layout-check``, extracted parasitics, ``func`` mode) gave:
 
 .. list-table::
@@ -148,45 +148,43 @@ is the clock arrival at our register clock pins measured from the port. The layo
      - Spread (ps)
    * - ``core_clk``
      - SS
-     - 392.2
-     - 421.0
-     - 496.6
-     - 104.4
+     - 312.3
+     - 344.6
+     - 376.8
+     - 64.5
    * - ``core_clk``
      - TT
-     - 292.1
-     - 317.1
-     - 385.4
-     - 93.3
+     - 236.9
+     - 259.7
+     - 283.6
+     - 46.7
    * - ``core_clk``
      - FF
-     - 236.1
-     - 258.6
-     - 324.5
-     - 88.4
+     - 192.0
+     - 211.6
+     - 230.9
+     - 38.9
    * - ``fabric_clk``
      - SS
-     - 78.9
-     - 80.5
-     - 82.9
-     - 4.0
+     - 71.8
+     - 73.3
+     - 75.4
+     - 3.6
    * - ``fabric_clk``
      - TT
-     - 55.5
-     - 57.1
-     - 59.3
-     - 3.8
+     - 51.8
+     - 53.0
+     - 54.8
+     - 3.1
    * - ``fabric_clk``
      - FF
-     - 42.6
-     - 44.2
-     - 46.4
-     - 3.7
+     - 40.4
+     - 41.6
+     - 43.4
+     - 3.0
 
-The SRAM clock pins arrive within 6 ps before and 22 ps after the register mean at every corner. The
-``core_clk`` spread is over the plan's 10% of the period at SS and TT. Its latest registers are in the
-curve file, well inside the block, and sign-off's clock check of the same run, which holds the
-registers on port paths near the mean arrival, passed.
+The SRAM clock pins arrive between 6 ps before and 33 ps after the register mean at every corner.
+Every spread is within the plan's 10% of the period.
 
 Port budgets
 ============
@@ -244,9 +242,9 @@ setup and 8 ps for hold.
      - one shift period
 
 The minimum external delay of every timed port is 0. In ``shift`` both clock ports carry the tester's
-10 ns clock, and the functional ports keep their ``func`` budgets. Sign-off's timing of run P9 passed
-in both modes with these budgets. The worst setup slack was +7.2 ps (``func``, SS) and the worst hold
-slack +1.3 ps (FF).
+10 ns clock, and the functional ports keep their ``func`` budgets. Sign-off's timing of run P14 passed
+in both modes with these budgets. The worst setup slack was -6.8 ps (``func``, SS) and the worst
+hold slack +5.1 ps (FF).
 
 Resets
 ======
@@ -287,7 +285,7 @@ of odd length gives its input inverted at ``scan_out``.
    * - Chain
      - ``scan_in``, ``scan_out``
      - Domain
-     - Stages (run P9)
+     - Stages (run P14)
      - At ``scan_out``
    * - 0
      - bit 0
@@ -311,8 +309,9 @@ inactive. Each rising edge moves every chain by one stage, so 1,536 edges load t
 clock gates take ``scan_en`` on their test enable, so every register is clocked during shift.
 ``scan_en`` goes to 0 for capture, which runs at functional speed and is covered by the ``func`` timing.
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. The shift simulation through every chain
-of the final layout (``make scan-sim-final``) passed on run P9 with 10,840 stages and 1,792 shift
-cycles.
+of the final layout (``make scan-sim-final``) passed on run P14 with 10,840 stages and 1,792 shift
+cycles. The chains keep the members that the stitch by location gave them, and their order follows the
+clock tree, which is why a chain's stages are not in order of place.
 
 Views
 =====
@@ -354,9 +353,12 @@ What was not checked
   carry the same typical SRAM timing at every corner.
 * The static drop was found at the typical corner with each M9 strap fed over its length. Dynamic drop
   and current density were not judged.
-* The kit has no antenna rules, so antennas were not checked. The kit's DRC deck reports 40,510
-  markers of the kinds that stock blocks also have, and none of another kind (run P9).
-* The ``core_clk`` spread is over its budget at SS and TT (run P9), as listed above.
-* The figures are of run P9, whose layout is of the RTL before the freeze. The layout of the frozen
-  RTL (commit ``c42888a``) is not described here.
+* The kit has no antenna rules, so antennas were not checked. The kit's DRC deck reports 41,910
+  markers of the kinds that stock blocks also have, and none of another kind (run P14).
+* The Liberty views hold the late clock-to-output delay only, which the top also reads for hold at our
+  outputs. The block's early delay is shorter, by up to about 170 ps at SS on ``s_video_tready`` and
+  ``m_video_tvalid``, so hold at the top is judged pessimistically there. The views cover the
+  ``func`` mode only.
+* The reset inputs' one-period bound stands in the SDC only: the timing model gives them a normal setup
+  arc against their clock and no hold arc.
 * The views have not been read into a top-level design in this project.

@@ -323,6 +323,28 @@ the interpolators saturate the index.
 
 The file is laid out in 24 bit slices, each holding one bit of every entry and its nine multiplexer
 trees, so that the wiring of a multiplexer stays inside its slice and only indices and results cross.
+The placer spreads each slice over the file, so a shadow-entry or read-port gate, which clocks one
+flop in every slice, would drive a net across the whole file. The clock tree stage therefore copies
+each gate by location, so that no copy drives registers more than 30 um apart.
+
+``make curve-file-report`` gives the file's figures on the final layout with extracted parasitics at
+the slow corner (run P14, the signed-off layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells, its clock gates and their copies included
+     - 12,939 (2136 registers, 470 clock gates, 397 of them copies)
+   * - area
+     - 2075.4 um2
+   * - SLVT
+     - 2252 cells (17.4%), 257.5 um2 (12.4% of the area)
+   * - worst read path, from the registered segment address to the registered base and slope
+     - +15.8 ps at SS, from ``u_video_path/g_component[0].u_pq_segment/index_q[5]$_SDFF_PN1_/QN`` to ``u_curve_file/g_slice[13].g_port[3].read_q$_DFF_P_/D``
+
+The placed trial of run P2 gave 1,930.6 um2 and +70.7 ps with placement estimates and ideal clocks.
 
 Statistics and gain
 ===================

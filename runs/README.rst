@@ -122,3 +122,43 @@ global-routing overflow. DRC is the router's markers and sign-off's deck.
      - not run
      - not reported
      - ``p10_blend_names.rst``
+   * - P11
+     - ``a8ab724`` and trials before it, tree stage only
+     - clock tree trials on three inputs
+     - not judged
+     - not judged
+     - hold buffers counted: 1,436 with the chains in tree order
+     - not run
+     - not run
+     - not reported
+     - ``p11_clock_tree_trials.rst``
+   * - P12
+     - ``a8ab724`` (flow), RTL ``c42888a``
+     - ECO, GDS and two whole sign-off runs: FAIL on four gate enables and the stale ``rtl`` row
+     - -10.4 (sign-off)
+     - -23.2 (sign-off, 4 endpoints)
+     - +17.5 SS, +11.9 TT, +4.8 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 11,417
+     - ``p12_frozen_rtl_layout.rst``
+   * - P13
+     - ``6ee1c78``, clean clone, ``build/`` empty
+     - ``make signoff``, stopped after sign-off: FAIL on four enable slews
+     - +5.1 (sign-off)
+     - 0 (sign-off)
+     - +23.3 SS, +13.5 TT, +4.9 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 11,413
+     - ``p13_clean_checkout.rst``
+   * - P14
+     - ``013052d``, in P13's clone from the ECO stage on
+     - ``make signoff``: FAIL on one enable's setup, listed in ``signoff/pending``
+     - -6.8 (sign-off)
+     - -6.8 (sign-off, 1 endpoint)
+     - +23.4 SS, +13.2 TT, +5.1 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 11,415
+     - ``p14_eco_slew_margin.rst``

@@ -111,3 +111,20 @@ reason = "the access is held in the fabric domain while the request is high, and
 scheme = "qualified"
 from = ["u_reg_bridge.ack_rdata"]
 reason = "read data settle a cycle before the acknowledge rises, and the fabric domain takes them only once the synchronized acknowledge has risen"
+
+# hand-off views, built by make views from the final layout and committed under views/
+[[rebuilt]]
+committed = "views/jialing_hoc.lef"
+built = "build/views/jialing_hoc.lef"
+
+[[rebuilt]]
+committed = "views/jialing_hoc_*.lib"
+built = "build/views/jialing_hoc_*.lib"
+
+[[rebuilt]]
+committed = "views/jialing_hoc_*.sdc"
+built = "build/views/jialing_hoc_*.sdc"
+
+[[rebuilt]]
+committed = "views/jialing_hoc.m_video_order.csv"
+built = "build/views/jialing_hoc.m_video_order.csv"
