@@ -11,6 +11,8 @@ HOC_GRT_ODB := $(HOC_ROUTE)/jialing_hoc.grt.odb
 HOC_DRT_ODB := $(HOC_ROUTE)/jialing_hoc.route.odb
 HOC_DRT_SPEF := $(HOC_ROUTE)/jialing_hoc.extracted.spef
 HOC_ECO_ODB := $(HOC_ROUTE)/jialing_hoc.eco.odb
+HOC_ECO_SPEF := $(HOC_ROUTE)/jialing_hoc.eco_extracted.spef
+HOC_VT_ODB := $(HOC_ROUTE)/jialing_hoc.vt.odb
 HOC_FINAL := $(HOC_BUILD)/final
 HOC_FINAL_ODB := $(HOC_FINAL)/jialing_hoc.odb
 HOC_GDS := $(HOC_FINAL)/jialing_hoc.gds
@@ -22,7 +24,7 @@ HOC_LEFS := $(HOC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(HOC_PLATFORM)/lef/fakeram_256x128.lef $(HOC_PLATFORM)/lef/fakeram_256x64.lef
 HOC_CELL_GDS := $(foreach vt,L R SL,$(HOC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts global-route detail-route eco final final-spef gds
+.PHONY: cts global-route detail-route eco eco-vt final final-spef gds
 
 # The trees are built on the stitched database. The chains are then put in tree order, and timing
 # is repaired with the trees in place, so that the shift paths get hold repair.
@@ -48,8 +50,17 @@ eco: detail-route
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_DRT_ODB) HOC_SPEF=$(HOC_DRT_SPEF) HOC_OUTPUT=$(HOC_ECO_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.eco.openroad.log $(HOC_SCRIPTS)/eco.tcl
 
-final: eco
-	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_ECO_ODB),$(HOC_FINAL_ODB))
+# The ECO's own routes are extracted, and the cells of paths within a margin take SLVT, which keeps
+# every wire.
+eco-vt: eco
+	@$(call hoc_openroad_stage,eco_extract,extract.tcl,$(HOC_ECO_ODB),$(HOC_ECO_SPEF))
+	@$(HOC_STAGE) --name eco_vt --stamp $(HOC_VT_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.vt.log \
+		--inputs $(HOC_SCRIPTS)/eco_vt.tcl $(HOC_COMMON) $(HOC_ECO_ODB) $(HOC_ECO_SPEF) --outputs $(HOC_VT_ODB) -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_ECO_ODB) HOC_SPEF=$(HOC_ECO_SPEF) HOC_OUTPUT=$(HOC_VT_ODB) \
+		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.vt.openroad.log $(HOC_SCRIPTS)/eco_vt.tcl
+
+final: eco-vt
+	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_VT_ODB),$(HOC_FINAL_ODB))
 
 # Parasitics of the final layout, for the reports and views that chip integration reads
 final-spef: final
