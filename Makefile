@@ -86,14 +86,18 @@ signoff: gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off and the project's checks passed"
 
-# The test command. Bench, coverage and mutants run beside the flow, which stops after placement.
+# The test command. The committed views are read into a top level, and the same check is run on a
+# broken copy of them, which it must fail. Bench, coverage and mutants run beside the flow, which
+# stops after placement.
 # Global placement alone is not legal, so the early sign-off and the floorplan check read the placed
 # database.
 ci:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory views-top-check
+	$(MAKE) --no-print-directory views-top-check-broken
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function

@@ -87,3 +87,28 @@ liberty-check-merged: views
 	else \
 		echo "liberty-check-merged: the check failed on the merged view, as it must"; \
 	fi
+
+# The committed views read into a top level of one instance, as chip integration would: pins of the
+# LEF against each Liberty view, the link of a one-instance netlist, the notch, the pins' edges, and
+# top-level timing. It reads only committed files, so CI runs it.
+HOC_TOP_CHECK := $(HOC_BUILD)/views_top_check
+.PHONY: views-top-check views-top-check-broken
+views-top-check:
+	@mkdir -p $(HOC_TOP_CHECK)
+	env HOC_VIEWS=$(HOC_ROOT)/views HOC_OUT=$(HOC_TOP_CHECK)/committed \
+		openroad -exit -no_init -threads 1 -log $(HOC_TOP_CHECK)/committed.log $(HOC_ROOT)/scripts/check_views_top.tcl \
+		| grep -E "^(PASS|FAIL|INFO|CHECK_VIEWS_TOP)"; exit $${PIPESTATUS[0]}
+
+# The same check must fail on views with a renamed LEF pin and an obstruction in the notch.
+views-top-check-broken:
+	@mkdir -p $(HOC_TOP_CHECK)
+	$(PYTHON) $(HOC_ROOT)/tests/cases/views_broken.py $(HOC_ROOT)/views $(HOC_TOP_CHECK)/broken_views
+	@if env HOC_VIEWS=$(HOC_TOP_CHECK)/broken_views HOC_OUT=$(HOC_TOP_CHECK)/broken \
+		openroad -exit -no_init -threads 1 -log $(HOC_TOP_CHECK)/broken.log $(HOC_ROOT)/scripts/check_views_top.tcl > /dev/null; then \
+		echo "views-top-check-broken: the check passed the broken views"; exit 1; \
+	fi; \
+	report=$(HOC_TOP_CHECK)/broken/report.txt; \
+	for item in pins_SS pins_TT pins_FF link notch_obstructions notch_pins pins_on_edge; do \
+		grep -q "^FAIL  $$item " $$report || { echo "views-top-check-broken: $$item did not fail"; exit 1; }; \
+	done; \
+	grep -E "^FAIL" $$report; echo "views-top-check-broken: the check failed on the broken views, as it must"
