@@ -162,3 +162,13 @@ global-routing overflow. DRC is the router's markers and sign-off's deck.
      - 0 router markers, 0 judged DRC markers
      - 11,415
      - ``p14_eco_slew_margin.rst``
+   * - P15
+     - ``d4ac700``, in P13's clone from the ECO stage's extraction on
+     - ``make views``, ``signoff run --record``, the project's checks: SIGNOFF PASS
+     - +15.5 (sign-off)
+     - 0 (sign-off)
+     - +23.4 SS, +13.2 TT, +5.1 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 11,415
+     - ``p15_eco_vt.rst``
