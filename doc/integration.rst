@@ -7,8 +7,8 @@ hard macro. It takes video from the adjacent pipeline on its west edge, graphics
 on its south edge and control over AHB-Lite on the west edge, and it gives the composed video to the
 display encoder, whose hard macro sits in the notch of our L-shaped outline. The SoC has one instance.
 This note is for placing and connecting that instance at the top level. Unless a figure names another
-run, it comes from run P14, the layout of the frozen RTL (commit ``c42888a``) that the README's Status
-section reports.
+run, it comes from run P16, the signed-off layout of the frozen RTL (commit ``c42888a``), which
+``make signoff`` built from a clean checkout and which the README's Status section reports.
 
 Placement
 =========
@@ -66,7 +66,7 @@ outline. There are 321 signal pins and two supply ports.
 The output pins run down the notch's west edge to its inner corner and then east along its south edge,
 at a pitch of 1.44 um, with 2 um kept clear at the corner. This order is the one the encoder's pins
 must follow. The pin stage writes it as ``jialing_hoc.m_video_order.csv`` for the hand-off, and the
-table below is that file from run P14. Positions are pin centres.
+table below is that file from run P16. Positions are pin centres.
 
 .. csv-table::
    :header: Order, Port, Edge, x (um), y (um), Layer
@@ -123,7 +123,7 @@ centre) west of a ``VDD`` strap. The seven pairs west of the notch run the full 
 carries the grid's horizontal straps, and no signal runs above M7. The top's grid must reach every M9
 strap, because the drop below was found with each strap fed over its length.
 
-Sign-off's static analysis of run P14 found 1.29% (9.0 mV of the typical corner's 0.7 V) at most, on ``VSS``, at the workload's power of 60.2 mW and with
+Sign-off's static analysis of run P16 found 1.29% (9.0 mV of the typical corner's 0.7 V) at most, on ``VSS``, at the workload's power of 60.2 mW and with
 3 mW for each of the five SRAMs, as the specification's
 limits assume. Drops of the levels add up, so of the chip's 3% per rail the block takes 1.3%, and the
 top's grid down to our M9 pins may take 1.7% (about 11.9 mV).
@@ -134,7 +134,7 @@ Clocks
 ``core_clk`` (889 ps) and ``fabric_clk`` (2.5 ns) are asynchronous to each other. Each has its own tree
 inside the block, and the SRAMs hang on the ``core_clk`` register tree. The top's tree should deliver
 each clock to our port earlier than to the neighbouring registers by our mean insertion delay, which
-is the clock arrival at our register clock pins measured from the port. The layout check of run P14
+is the clock arrival at our register clock pins measured from the port. The layout check of run P16
 (``make layout-check``, extracted parasitics, ``func`` mode) gave:
 
 .. list-table::
@@ -242,9 +242,10 @@ setup and 8 ps for hold.
      - one shift period
 
 The minimum external delay of every timed port is 0. In ``shift`` both clock ports carry the tester's
-10 ns clock, and the functional ports keep their ``func`` budgets. Sign-off's timing of run P14 passed
-in both modes with these budgets. The worst setup slack was -6.8 ps (``func``, SS) and the worst
-hold slack +5.1 ps (FF).
+10 ns clock, and the functional ports keep their ``func`` budgets. Sign-off's timing of run P16 passed
+in both modes with these budgets. The worst setup slack was +15.5 ps (``func``, SS) and the worst
+hold slack +5.1 ps (FF), on a register-to-register path inside the block. That hold margin is small:
+timing the block flat inside a top level may read it smaller, so the top should check it there.
 
 Resets
 ======
@@ -285,7 +286,7 @@ of odd length gives its input inverted at ``scan_out``.
    * - Chain
      - ``scan_in``, ``scan_out``
      - Domain
-     - Stages (run P14)
+     - Stages (run P16)
      - At ``scan_out``
    * - 0
      - bit 0
@@ -309,7 +310,7 @@ inactive. Each rising edge moves every chain by one stage, so 1,536 edges load t
 clock gates take ``scan_en`` on their test enable, so every register is clocked during shift.
 ``scan_en`` goes to 0 for capture, which runs at functional speed and is covered by the ``func`` timing.
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. The shift simulation through every chain
-of the final layout (``make scan-sim-final``) passed on run P14 with 10,840 stages and 1,792 shift
+of the final layout (``make scan-sim-final``) passed on run P16 with 10,840 stages and 1,792 shift
 cycles. The chains keep the members that the stitch by location gave them, and their order follows the
 clock tree, which is why a chain's stages are not in order of place.
 
@@ -354,11 +355,19 @@ What was not checked
 * The static drop was found at the typical corner with each M9 strap fed over its length. Dynamic drop
   and current density were not judged.
 * The kit has no antenna rules, so antennas were not checked. The kit's DRC deck reports 41,910
-  markers of the kinds that stock blocks also have, and none of another kind (run P14).
+  markers of the kinds that stock blocks also have, and none of another kind (run P16), on its
+  sample of 82 of the die's 408 windows. Four further draws of 82 windows (``--seed`` 2 to 5), run on
+  the layout of run P15, which P16 repeats, each found no judged marker; the draws may overlap, and
+  how many windows they covered together was not counted.
 * The Liberty views hold the late clock-to-output delay only, which the top also reads for hold at our
   outputs. The block's early delay is shorter, by up to about 170 ps at SS on ``s_video_tready`` and
   ``m_video_tvalid``, so hold at the top is judged pessimistically there. The views cover the
   ``func`` mode only.
 * The reset inputs' one-period bound stands in the SDC only: the timing model gives them a normal setup
   arc against their clock and no hold arc.
-* The views have not been read into a top-level design in this project.
+* The views were read into a top level of one instance only (``make views-top-check``, which CI
+  runs): the LEF's 321 signal pins equal each Liberty view's, with the same directions, a netlist of
+  one instance links against them, the notch is free of obstructions and pins, every pin lies on an
+  edge, and the top times at SS, TT and FF. Three input bits reach no timing check in the views, since
+  the ``func`` SDC holds them or leaves them unread: ``ahb_htrans[0]``, ``scan_en`` and ``scan_mode``.
+  The block has not been placed or timed inside the SoC's own top level.

@@ -328,7 +328,7 @@ flop in every slice, would drive a net across the whole file. The clock tree sta
 each gate by location, so that no copy drives registers more than 30 um apart.
 
 ``make curve-file-report`` gives the file's figures on the final layout with extracted parasitics at
-the slow corner (run P14, the signed-off layout):
+the slow corner (run P16, the signed-off layout):
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +340,7 @@ the slow corner (run P14, the signed-off layout):
    * - area
      - 2075.4 um2
    * - SLVT
-     - 2252 cells (17.4%), 257.5 um2 (12.4% of the area)
+     - 2261 cells (17.5%), 258.4 um2 (12.5% of the area)
    * - worst read path, from the registered segment address to the registered base and slope
      - +15.8 ps at SS, from ``u_video_path/g_component[0].u_pq_segment/index_q[5]$_SDFF_PN1_/QN`` to ``u_curve_file/g_slice[13].g_port[3].read_q$_DFF_P_/D``
 

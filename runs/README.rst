@@ -172,3 +172,13 @@ global-routing overflow. DRC is the router's markers and sign-off's deck.
      - 0 router markers, 0 judged DRC markers
      - 11,415
      - ``p15_eco_vt.rst``
+   * - P16
+     - ``a7bd15c``, clean clone, ``build/`` empty; release run at ``37ecba3``
+     - ``make signoff`` in 2 h 1.6 min: SIGNOFF PASS, the project's checks pass; ``signoff run --release``: SIGNOFF PASS
+     - +15.5 (sign-off)
+     - 0 (sign-off)
+     - +23.4 SS, +13.2 TT, +5.1 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 11,415
+     - ``p16_clean_release.rst``

@@ -7,30 +7,32 @@ the two in 20-bit linear light and re-encodes the result to PQ for the display e
 cycle with a fixed latency of 13 cycles. Control is AHB-Lite on a 400 MHz fabric clock. The outline is an
 L around the encoder's hard macro, with four line buffer SRAMs and one statistics SRAM.
 
-![Routed block (run P14)](doc/images/jialing_hoc_routed.png)
+![Routed block (run P16)](doc/images/jialing_hoc_routed.png)
 
-The routed block of run P14: line buffer SRAMs in the southwest corner, the statistics SRAM upright at
-the north edge, the encoder's notch at the northeast, and the curve file's read buses crossing the
-hub south of the notch. The placed trial of run P3 is in `doc/images/jialing_hoc_placed.png`.
+The routed block of run P16, the signed-off layout: line buffer SRAMs in the southwest corner, the
+statistics SRAM upright at the north edge, the encoder's notch at the northeast, and the curve file's
+read buses crossing the hub south of the notch. The placed trial of run P3 is in
+`doc/images/jialing_hoc_placed.png`.
 
-## Status
+## Status: release 1.0
 
-The design is **not signed off**. The figures below come from run P14: `make signoff` at commit
-`013052d`, which built the RTL of the freeze (`c42888a`) to the GDS and the hand-off views at eight
-threads and then ran `signoff run signoff/jialing_hoc.toml`. P14 ran in the clone where the
-clean-checkout run P13 (commit `6ee1c78`, `build/` empty, 1 h 32 min to the GDS and views) had built
-every stage; it reran the ECO stage and everything after it, and kept the stages whose inputs had not
-changed. Sign-off's verdict was **SIGNOFF FAIL**, on one item: setup at SS in `func` missed by 6.8 ps
-at the enable of one copied clock gate (`clock_gate_copy_141/ENA`, one of 23,520 endpoints). The other
-28 checks passed, the `rtl` check (7 of 7) and the `record` check against run P12 (18 of 18) among
-them. That item now stands in `signoff/pending` with its figure and cause.
-The project's checks passed on the same database: `make signoff` ran them after sign-off (`SCAN PASS`,
-`XCHECK PASS`, `check_layout: PASS`, `check_liberty_views: PASS`, and the curve file report), and the
-target failed on sign-off alone, 61 minutes after P14 started.
+This is **release 1.0** of the block, and it is **signed off**, with nothing open. The figures below
+come from run P16: a clean clone of commit `a7bd15c` with an empty `build/`, on which `make signoff`
+built the frozen RTL (`c42888a`) to the GDS and the hand-off views at eight threads in 1 h 35.5 min,
+ran `signoff run signoff/jialing_hoc.toml` (18.2 min) and then the project's checks (7.9 min):
+2 h 1.6 min in all. Sign-off's verdict was **SIGNOFF PASS**: 30 checks passed, the `record` check
+against `runs/signoff.csv` (recorded by run P15 from the same flow) among them, and `frozen`,
+`antenna`, `levels` and `faults` were not applicable; `signoff/pending` is empty. The project's
+checks passed on the same layout: `SCAN PASS`, `XCHECK PASS`, `check_layout: PASS`,
+`check_liberty_views: PASS`, and the curve file report. Then `signoff run signoff/jialing_hoc.toml
+--release` on P16's build, with the checkout at `37ecba3`, gave **SIGNOFF PASS** (30 checks passed,
+16.5 min). The commits after `a7bd15c` add the check that reads the views into a top level
+(`make views-top-check`) and change the documents, the run records and the picture. No input of a
+flow stage changed: `make views` at `37ecba3` in P16's clone kept every stage.
 
-| Target | Required | Measured (run P14) | Source |
+| Target | Required | Measured (run P16) | Source |
 |---|---|---|---|
-| core clock, setup with 5% OCV | 889 ps, slack >= 0 | **-6.8 ps at SS** (one endpoint, listed in `signoff/pending`), +128.1 ps at TT, +174.0 ps at FF (func) | sign-off `slack` |
+| core clock, setup with 5% OCV | 889 ps, slack >= 0 | +15.5 ps at SS, +128.1 ps at TT, +174.0 ps at FF (func) | sign-off `slack` |
 | hold at SS, TT and FF, both modes | slack >= 0 | +23.4 ps SS, +13.2 ps TT, +5.1 ps FF, in func and shift | sign-off `slack` |
 | fabric clock and scan shift | 2.5 ns and 10 ns, slack >= 0 | met; shift setup +5.08 ns at SS | sign-off `slack` |
 | throughput | >= 1,000 pixels per kcycle | 1000 | bench `workload` |
@@ -39,7 +41,7 @@ target failed on sign-off alone, 61 minutes after P14 started.
 | outline | die at most 39,240 um2 | 234.36 x 167.4 um, 39,232 um2 | sign-off `goals` |
 | SLVT share | <= 35% | 24.2% of 76,535 cells | `make layout-check` |
 | starting utilization | 53% over the L | 52.8% at the floorplan, 56.6% routed | floorplan stage, `make layout-check` |
-| curve file (register file) | report area and read slack | 2075.4 um2 in 12,939 cells (2136 registers, 470 clock gates, 397 of them copies); worst read path +15.8 ps at SS | `make curve-file-report` |
+| curve file (register file) | report area and read slack | 2075.4 um2 in 12,939 cells (2136 registers, 470 clock gates, 397 of them copies), 12.5% of the area SLVT; worst read path +15.8 ps at SS | `make curve-file-report` |
 | bench | every run passes | 16 of 16 on RTL; 24 of 24 gate-level on both netlists | sign-off `bench`, `gatesim` |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% lines and branches | 97.2% lines, 97.3% branches, one exclusion with its reason | sign-off `coverage` |
@@ -51,7 +53,7 @@ target failed on sign-off alone, 61 minutes after P14 started.
 | clock-pin slew of registers | <= 60 ps at TT | 44.4 ps | sign-off `clocks` |
 | scan | eight chains, no chain across domains | 8 chains, 10,840 stages, shift passes on the final layout | `make scan-sim-final` |
 | control outputs after reset | never unknown | 6 of 6 known from the third edge after reset | `make xcheck` |
-| hand-off views | committed views equal the rebuilt ones; Liberty agrees with the block | 7 of 7 views equal (`signoff run --only rebuilt` on P14's build); Liberty check passes at SS, TT and FF | sign-off `rebuilt`, `make liberty-check` |
+| hand-off views | committed views equal the rebuilt ones; Liberty agrees with the block | 7 of 7 views equal (sign-off `rebuilt`); Liberty check passes at SS, TT and FF | sign-off `rebuilt`, `make liberty-check` |
 | power | report | 60.2 mW on the workload at 889 ps (clock 7.3 mW, leakage 0.94 mW, SRAMs 30.8 mW as stated) | sign-off `power` |
 
 The cell count is above the plan's estimate of 48,000, with the sizing parameter `CURVE_ENTRIES` at
@@ -75,7 +77,16 @@ it, which took the hold buffers from 9,150 to 1,208 at the tree stage (run P11 a
 stage log of P13). An RTL variant whose gating follows the slices was laid out to the tree stage and did
 not do better, so the RTL stayed frozen.
 
-| Figure | Run P9 (RTL of `53f84c6`) | Run P14 |
+**Last setup misses.** The clock gates' enable paths are the block's tightest, since each copied gate
+shares its enable with the other copies of its gate. Run P12 missed setup at four enables (by up to
+10.4 ps), run P13 the slew limit at four, and run P14 setup at one (by 6.8 ps): repair_timing leaves
+the enables' checks out, and the ECO stage timed the nets that it had just buffered without their new
+wires. A threshold-voltage ECO stage now follows the ECO: it reads parasitics extracted from
+the ECO's own routes and gives the logic cells of every path within 10 ps at SS their SLVT flavour,
+which has the same footprint and pins, so no wire changes. In run P15 it swapped 22 cells and took
+setup at SS from -6.8 to +15.5 ps, with hold unchanged (`runs/p15_eco_vt.rst`).
+
+| Figure | Run P9 (RTL of `53f84c6`) | Run P16 |
 |---|---|---|
 | hold buffers at the tree stage, global route, ECO | 9,150, 250, 394 | 1,208, 17, 88 |
 | tree cells added at the tree stage | 2,594 | 1,422 |
@@ -84,24 +95,24 @@ not do better, so the RTL stayed frozen.
 | core_clk insertion at SS (latest register) | 496.6 ps | 376.8 ps |
 | power on the workload | 66.0 mW | 60.2 mW |
 
-Open items and what was not checked:
+Open items and what was not checked (nothing is open in `signoff/pending`):
 
-- `slack` (sign-off, in `signoff/pending`): setup at SS in `func` misses by 6.8 ps at
-  `clock_gate_copy_141/ENA`. The ECO stage's slew repair, which now keeps 10% to spare after run P13
-  found four copied gates' enables at 328 ps against 320 ps, put a buffer on that gate's enable net.
-  The stage times on parasitics from before its new routes, read the enable paths more than 10 ps
-  clear, and so gave none of them SLVT cells. Four enables missed in the same way in run P12, before
-  the stage had the swap. The next run needs the swap to see the routed enable nets, or a wider
-  margin for it.
-- A run of `make signoff` from an empty `build/` at the current commit has not been made. P13 made
-  one at `6ee1c78` (1 h 32 min to the GDS and views, sign-off 17 min) and failed only on those four
-  slews (`runs/p13_clean_checkout.rst`); P14 reran the stages from the ECO stage on in the same clone.
-- The hand-off views in `views/` were copied from P14's build and compared with it by
-  `signoff run --only rebuilt`, after P14's whole sign-off, which ran before the configuration listed
-  them. `signoff run --release` has not been run, since an item is open.
-- Hold is met with little to spare (+5.1 ps at FF).
+- Hold is met with little to spare: +5.1 ps at FF, on a register-to-register path of the bypass delay
+  line. Timing the block flat inside a top level may read it smaller; that was not done here, and the
+  integration notes ask the top to check it.
 - The SRAMs have typical views only, so paths through them, their power and the IR drop are
   estimates, as sign-off notes. The Liberty views give late clock-to-output delays only.
+- The views were read into a top level of one instance only (`make views-top-check`, in CI): pins,
+  link, notch, edges and top-level timing agree. Three input bits reach no timing check in the
+  functional views (`ahb_htrans[0]`, unread; `scan_en` and `scan_mode`, held at 0). The block has not
+  been placed or timed in the SoC's own top level. The LEF abstract's `SIZE` is the bounding rectangle
+  of the L, since the kit has no overlap layer; the notch is left free of obstructions.
+- Sign-off's DRC deck runs on a sample of 82 of the die's 408 windows. Other draws (`--seed` 2 to 5)
+  were run on P15's layout, and each found no judged marker; the draws may overlap, and how many
+  windows they covered together was not counted.
+- Sign-off's `rtl` check is not a full proof: 6 of 33,264 compare points (sums of the matrix's second
+  adder tree) rest on 20,000 random cycles.
+- The cell count is 57% above the estimate (see above).
 
 ## Hand-off views
 
@@ -145,25 +156,26 @@ the scripts use and checks that the tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against the model, model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, placement and the placed reports under `build/place/reports` |
 | `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
 | `make cts` | clock trees, the chains reordered along them, and timing repair |
 | `make global-route` | global routing with repair on its parasitics |
-| `make gds` | detailed routing, the ECO stage on extracted parasitics, fill, the final database, DEF and netlist under `build/final`, and the GDS |
+| `make gds` | detailed routing, the ECO stage on extracted parasitics, the threshold-voltage ECO on parasitics extracted after it, fill, the final database, DEF and netlist under `build/final`, and the GDS |
 | `make final-image` | the picture of the routed block |
 | `make curve-file-report` | cells, area, SLVT share and worst read-path slack of the curve file on the final layout with extracted parasitics |
 | `make views` | the hand-off views under `build/views` (see below) |
 | `make views-update` | copies the text views into `views/`, where sign-off compares them with the rebuilt ones |
+| `make views-top-check` | reads the committed views into a top level of one instance: LEF pins against each Liberty view, the link, the notch, the pins' edges, top-level timing; `make views-top-check-broken` shows it failing on a broken copy |
 | `make liberty-check` | times every port group from each corner's Liberty view and from the block, and fails on a difference over 2 ps or 1% |
 | `make scan-sim-final` | the shift simulation through every chain of the final layout |
 | `make xcheck` | the four-state reset check of the control outputs (Icarus, on the synthesized netlist) |
 | `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
 | `make signoff` | everything to the GDS and the views, then the whole `signoff run`, the five checks and reports above from `make curve-file-report` on; fails if any fails |
 
-`make ci` passed in 25 minutes on a clean clone of commit `786d03d`, run as `.ci/run` with an empty
+`make ci` passed in 26 minutes on a clean clone of commit `37ecba3`, run as `.ci/run` with an empty
 environment and `HOME`. `make signoff` fails while any of its checks misses, including a miss that
 `signoff/pending` lists. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
 results repeat exactly at that count.
