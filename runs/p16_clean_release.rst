@@ -57,5 +57,9 @@ and the layout check and curve file reports were the same but for their headers.
 equalled the rebuilt ones (sign-off ``rebuilt``, 7 of 7). Hold buffers: 1,208 at the tree stage, 17
 at global route and 88 in the ECO; 1,422 cells added with the trees.
 
+The clone was then brought to ``fe5db1a``, which changes only the README, the documents, the run
+records and the picture; ``make views`` kept all 29 stages, and ``signoff run --release -j 8`` again
+gave SIGNOFF PASS with 30 checks passed (about 16 minutes).
+
 Not done: the layout was not timed inside the SoC's top level; the DRC deck ran on sign-off's sample
 of windows (see the README).
