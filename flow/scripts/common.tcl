@@ -47,6 +47,26 @@ proc hoc_corner_slacks {} {
   }
 }
 
+# One set of extraction rules serves both corners. The parasitics come from a session of their own
+# (extract.tcl), since extraction drops the router's patches from the database in memory.
+proc hoc_read_parasitics {spef} {
+  global hoc_corners
+  foreach corner $hoc_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Cells on a clock net: the trees' buffers and the clock gates
+proc hoc_on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc hoc_set_dont_use {} {
   # Slivers, DFFHQx4, which has no scan twin, and the plain flops that scan replaces
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFHQN*_ASAP7_75t_*}

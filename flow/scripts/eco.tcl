@@ -7,14 +7,6 @@ proc hoc_timing_summary {} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# One set of extraction rules serves both corners. The parasitics come from a session of their own
-# (extract.tcl), since extraction drops the router's patches from the database in memory.
-proc hoc_read_parasitics {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 set hoc_corners {slow fast}
 hoc_load
 set block [hoc_block]
@@ -25,17 +17,6 @@ set_propagated_clock [all_clocks]
 hoc_read_parasitics $::env(HOC_SPEF)
 puts "before repair, extracted"
 hoc_timing_summary
-
-# Cells on a clock net: the trees' buffers and the clock gates
-proc hoc_is_clock_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Each net's pins and each cell's place and master, to find what the repair touches
 proc hoc_snapshot {} {
@@ -69,33 +50,10 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
-
-# clock gate enables
-# repair_timing leaves the clock gates' enable checks out: in run P12 it found no setup violation
-# while a copied gate's enable missed by 4.8 ps here and by 10.4 ps at sign-off. The logic cells on
-# each enable path within 10 ps of failing take their SLVT flavour, which keeps their footprint.
-set gate_enables [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "name==ENA"]
-for {set round 1} {$round <= 3} {incr round} {
-  set swapped {}
-  foreach path [find_timing_paths -path_delay max -to $gate_enables -scenes slow -slack_max 10 \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [hoc_is_clock_cell $inst]} continue
-      set name [[$inst getMaster] getName]
-      if {![regsub {_75t_[LR]$} $name {_75t_SL} fast]} continue
-      set master [[ord::get_db] findMaster $fast]
-      if {$master ne "NULL"} {
-        $inst swapMaster $master
-        dict set swapped [$inst getName] 1
-      }
-    }
-  }
-  puts "clock gate enables, round $round: [dict size $swapped] cells made SLVT"
-  if {![dict size $swapped]} break
-}
 hoc_corner_slacks
 
+# Clock gate enables, which repair_timing leaves out, are settled by the threshold-voltage stage
+# (eco_vt.tcl) on parasitics extracted after this stage's routes.
 hoc_global_connect
 detailed_placement
 check_placement -verbose

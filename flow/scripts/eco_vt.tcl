@@ -18,22 +18,9 @@ set block [hoc_block]
 set ::clock_tree_built 1
 hoc_read_sdc $hoc_sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(HOC_SPEF)
-}
+hoc_read_parasitics $::env(HOC_SPEF)
 puts "before the swap, extracted after the ECO"
 hoc_corner_slacks
-
-# Cells on a clock net: the trees' buffers and the clock gates
-proc hoc_on_clock_net {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Logic cells of a path that are not SLVT yet
 proc hoc_path_cells {path} {
