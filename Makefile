@@ -7,7 +7,8 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report scan scan-sim \
-	scan-sim-final xcheck layout-check signoff clean
+	scan-sim-final xcheck layout-check signoff clean \
+	exception-reach exception-reach-unreached
 
 all: place
 
@@ -49,6 +50,28 @@ curve-file-report: final-spef
 		openroad -exit -no_init -threads $(THREADS) -log $(HOC_FINAL)/reports/curve_file.log scripts/curve_file_report.tcl
 	@sed -n '1,/^$$/p' $(HOC_FINAL)/reports/curve_file.txt
 
+# Endpoints under each timing exception of both modes, on the final layout
+HOC_REACH := $(HOC_FINAL)/reports/exception_reach
+exception-reach: final
+	@mkdir -p $(HOC_REACH)
+	@for mode in func shift; do \
+		env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_SDC=$(CURDIR)/constraints/jialing_hoc_$$mode.sdc \
+			HOC_MODE=$$mode HOC_OUT=$(HOC_REACH)/$$mode.txt openroad -exit -no_init -threads 4 \
+			-log $(HOC_REACH)/$$mode.log scripts/exception_reach.tcl > /dev/null || { echo "exception-reach: $$mode failed"; exit 1; }; \
+		grep -v "^  endpoints:" $(HOC_REACH)/$$mode.txt; \
+	done
+
+# The same report must fail on an exception that reaches no endpoint.
+exception-reach-unreached: final
+	@mkdir -p $(HOC_REACH)
+	cat constraints/jialing_hoc_func.sdc tests/cases/exception_unreached.sdc > $(HOC_REACH)/unreached.sdc
+	@if env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_SDC=$(HOC_REACH)/unreached.sdc HOC_MODE=func \
+		HOC_OUT=$(HOC_REACH)/unreached.txt openroad -exit -no_init -threads 4 -log $(HOC_REACH)/unreached.log \
+		scripts/exception_reach.tcl > /dev/null; then \
+		echo "exception-reach-unreached: the report passed an exception that reaches nothing"; exit 1; \
+	fi; \
+	grep -B5 "FAIL" $(HOC_REACH)/unreached.txt; echo "exception-reach-unreached: failed as it must"
+
 # Scan chains are stitched on the placed database by location, then simulated in shift.
 HOC_SCAN_ODB := build/scan/jialing_hoc.scan.odb
 scan: place
@@ -80,7 +103,7 @@ layout-check: final
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in scan-sim-final xcheck layout-check liberty-check curve-file-report; do \
+	for check in scan-sim-final xcheck layout-check liberty-check curve-file-report exception-reach; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
