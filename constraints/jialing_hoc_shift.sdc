@@ -81,25 +81,28 @@ set_output_delay {*}$fabric_reference -min 0 $ahb_outputs
 
 # crossings between core_clk and fabric_clk
 
+# synchronizers' first stages and handshake-held registers
+set fabric_to_core_ends [get_pins {u_req_sync/stage1_q*/D u_reg_bridge/reg_addr*/D u_reg_bridge/reg_wdata*/D u_reg_bridge/reg_write*/D}]
+set core_to_fabric_ends [get_pins {u_ack_sync/stage1_q*/D u_irq_sync/stage1_q*/D u_core_reset_fabric_sync/stage1_q*/D u_ahb_slave/ahb_hrdata*/D}]
+
 # The two clock ports have separate trees even when the tester drives them from one source, so
 # functional paths between the domains keep the bound of the functional mode, here one shift period,
 # and no hold check. Each ends on a synchronizer's first stage or on data that the register bridge's
-# four-phase handshake holds stable. The bound names those registers, so that it reaches nothing else.
-set fabric_to_core_ends [get_pins {u_req_sync/stage1_q*/D u_reg_bridge/reg_addr*/D u_reg_bridge/reg_wdata*/D u_reg_bridge/reg_write*/D}]
+# four-phase handshake holds stable, and the bound names those registers so that it reaches nothing else.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $fabric_to_core_ends
 # hold between separately built trees, as above
 set_false_path -hold -from [get_clocks fabric_clk] -to $fabric_to_core_ends
 # the same bound in the other direction, onto the synchronizers and the AHB read data
-set core_to_fabric_ends [get_pins {u_ack_sync/stage1_q*/D u_irq_sync/stage1_q*/D u_core_reset_fabric_sync/stage1_q*/D u_ahb_slave/ahb_hrdata*/D}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric_ends
 # hold between separately built trees, as above
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric_ends
 
+# The exceptions below name the scan enable port's loads, since a net as -through point crashed the timer.
+set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction==input"]
+
 # The scan enable is given against both trees, so that every flop and clock gate is checked against its
 # own domain's reference. The copies of those paths against the other domain's reference only add the
-# offset between the two trees. They keep the shift period as their bound, with no hold check. The
-# exceptions name the port net's loads, since a net as -through point crashed the timer.
-set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction==input"]
+# offset between the two trees. They keep the shift period as their bound, with no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through $scan_enable_loads -to [get_clocks core_clk]
 # other domain's reference, as above
 set_false_path -hold -from [get_clocks fabric_clk] -through $scan_enable_loads -to [get_clocks core_clk]
