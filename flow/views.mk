@@ -11,12 +11,15 @@ HOC_PIN_ORDER := $(HOC_FLOORPLAN)/jialing_hoc.m_video_order.csv
 HOC_VIEWS_SDC := $(HOC_VIEWS_WORK)/jialing_hoc_func.no_driver.sdc
 
 # text views that are committed under views/
-HOC_VIEW_TEXTS := jialing_hoc.lef $(foreach corner,$(HOC_VIEW_CORNERS),jialing_hoc_$(corner).lib) \
+HOC_VIEW_TEXTS := jialing_hoc.lef \
+	$(foreach corner,$(HOC_VIEW_CORNERS),jialing_hoc_$(corner).lib jialing_hoc_$(corner)_early.lib) \
 	jialing_hoc_func.sdc jialing_hoc_shift.sdc jialing_hoc.m_video_order.csv
 
 HOC_VIEW_LIBERTY := $(addprefix views-liberty-,$(HOC_VIEW_CORNERS))
+HOC_VIEW_LIBERTY_EARLY := $(addprefix views-liberty-early-,$(HOC_VIEW_CORNERS))
 
-.PHONY: views views-copy views-abstract $(HOC_VIEW_LIBERTY) views-update liberty-check liberty-check-merged
+.PHONY: views views-copy views-abstract $(HOC_VIEW_LIBERTY) $(HOC_VIEW_LIBERTY_EARLY) views-update \
+	liberty-check liberty-check-merged liberty-check-late-as-early
 
 # GDS, SPEF, SDC and pin order as built. The kit has one set of extraction rules, so one SPEF serves
 # every corner.
@@ -55,7 +58,20 @@ $(HOC_VIEW_LIBERTY): views-liberty-%: views-copy
 		HOC_SDC=$(HOC_VIEWS_SDC) HOC_OUTPUT=$(HOC_VIEWS)/jialing_hoc_$*.lib \
 		openroad -exit -no_init -threads $(HOC_VIEW_THREADS) $(HOC_SCRIPTS)/views_liberty.tcl
 
-views: views-abstract $(HOC_VIEW_LIBERTY)
+# The early view of each corner is its late view with the clock-to-output tables moved to the block's
+# earliest arrivals, which write_timing_model cannot give. Same session setup as the late view.
+$(HOC_VIEW_LIBERTY_EARLY): views-liberty-early-%: views-liberty-%
+	@$(HOC_STAGE) --name views_liberty_early_$* --stamp $(HOC_VIEWS_WORK)/jialing_hoc_$*_early.lib.stamp \
+		--log $(HOC_VIEWS_WORK)/jialing_hoc_$*_early.log \
+		--inputs $(HOC_SCRIPTS)/views_liberty_early.tcl $(HOC_COMMON) $(HOC_FINAL_ODB) $(HOC_FINAL_SPEF) \
+		$(HOC_VIEWS_SDC) $(HOC_VIEWS)/jialing_hoc_$*.lib \
+		--outputs $(HOC_VIEWS)/jialing_hoc_$*_early.lib -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_CORNER=$* HOC_INPUT=$(HOC_FINAL_ODB) HOC_SPEF=$(HOC_FINAL_SPEF) \
+		HOC_SDC=$(HOC_VIEWS_SDC) HOC_LATE=$(HOC_VIEWS)/jialing_hoc_$*.lib \
+		HOC_OUTPUT=$(HOC_VIEWS)/jialing_hoc_$*_early.lib \
+		openroad -exit -no_init -threads $(HOC_VIEW_THREADS) $(HOC_SCRIPTS)/views_liberty_early.tcl
+
+views: views-abstract $(HOC_VIEW_LIBERTY) $(HOC_VIEW_LIBERTY_EARLY)
 	@cd $(HOC_VIEWS) && ls -l jialing_hoc.gds jialing_hoc.spef jialing_hoc.v jialing_hoc.physical.v $(HOC_VIEW_TEXTS)
 
 # Copies the text views into views/, where they are committed.
@@ -63,10 +79,12 @@ views-update: views
 	mkdir -p $(HOC_ROOT)/views
 	cp $(addprefix $(HOC_VIEWS)/,$(HOC_VIEW_TEXTS)) $(HOC_ROOT)/views/
 
-# Every port group timed from each corner's Liberty view and from the block's netlist and SPEF
+# Every port group timed from each corner's Liberty views and from the block's netlist and SPEF. The
+# early view is read with -min beside the late one and judged on the block's earliest clock-to-output
+# delays, with the early derates.
 liberty-check: views
 	$(PYTHON) $(HOC_ROOT)/scripts/check_liberty_views.py --netlist $(HOC_VIEWS)/jialing_hoc.v \
-		--spef $(HOC_VIEWS)/jialing_hoc.spef --sdc $(HOC_VIEWS_SDC) --views $(HOC_VIEWS) \
+		--spef $(HOC_VIEWS)/jialing_hoc.spef --sdc $(HOC_VIEWS_SDC) --views $(HOC_VIEWS) --early \
 		--corners $(HOC_VIEW_CORNERS) --out $(HOC_VIEWS_WORK)/liberty_check
 
 # The check must fail on an FF view written with every corner loaded in one openroad run. This target
@@ -87,6 +105,24 @@ liberty-check-merged: views
 	else \
 		echo "liberty-check-merged: the check failed on the merged view, as it must"; \
 	fi
+
+# The check must fail at every corner when the late view stands in for the early one, on the early
+# clock-to-output delays. This target passes only if it does.
+HOC_LATE_AS_EARLY := $(HOC_VIEWS_WORK)/late_as_early
+liberty-check-late-as-early: views
+	@if $(PYTHON) $(HOC_ROOT)/scripts/check_liberty_views.py --netlist $(HOC_VIEWS)/jialing_hoc.v \
+		--spef $(HOC_VIEWS)/jialing_hoc.spef --sdc $(HOC_VIEWS_SDC) --views $(HOC_VIEWS) \
+		$(foreach corner,$(HOC_VIEW_CORNERS),--early-liberty $(corner)=$(HOC_VIEWS)/jialing_hoc_$(corner).lib) \
+		--corners $(HOC_VIEW_CORNERS) --out $(HOC_LATE_AS_EARLY) > /dev/null; then \
+		echo "liberty-check-late-as-early: the check passed the late views as early ones"; exit 1; \
+	fi; \
+	for corner in $(HOC_VIEW_CORNERS); do \
+		awk -v corner=$$corner '/^corner /{section=$$2} section==corner":" && /^FAIL .*clock to output, early/{found=1} \
+			END{exit !found}' $(HOC_LATE_AS_EARLY)/report.txt || \
+		{ echo "liberty-check-late-as-early: no early clock-to-output failure at $$corner"; exit 1; }; \
+	done; \
+	grep -E "^FAIL" $(HOC_LATE_AS_EARLY)/report.txt; \
+	echo "liberty-check-late-as-early: the check failed on the late views as early ones, as it must"
 
 # The committed views read into a top level of one instance, as chip integration would: pins of the
 # LEF against each Liberty view, the link of a one-instance netlist, the notch, the pins' edges, and

@@ -11,14 +11,19 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TIMER = os.path.join(ROOT, "scripts", "check_liberty_views.tcl")
 
-# Worst of the bits: the largest requirement or delay, the smallest early delay. write_timing_model
-# gives each output one clock-to-output delay, the late one, which the top then reads for hold too. The
-# early delay is printed beside it and not judged.
-FIGURES = [
-    ("setup", "setup", max, True),
-    ("hold", "hold", max, True),
-    ("late", "clock to output, late", max, True),
-    ("early", "clock to output, early", min, False),
+# Worst of the bits: the largest requirement or delay, the smallest early delay. Each row pairs the
+# block's figure with the view's, all nominal as write_timing_model writes them. The late view holds
+# the late delay only, so its early delay is printed beside the block's and not judged. The early view
+# is read beside the late one, as a top reads the pair, and judged on it.
+LATE_VIEW = [
+    ("setup", "setup", "setup", max, True),
+    ("hold", "hold", "hold", max, True),
+    ("late", "late", "clock to output, late", max, True),
+    ("early", "early", "clock to output, early", min, False),
+]
+EARLY_VIEW = [
+    ("hold", "hold", "hold", max, True),
+    ("early", "early", "clock to output, early", min, True),
 ]
 LIMIT_PS = 2.0
 LIMIT_SHARE = 0.01
@@ -58,14 +63,14 @@ def write_wrapper(netlist, path):
         handle.write("\n".join(lines))
 
 
-def run_side(side, corner, options, liberty, wrapper):
+def run_side(side, corner, options, liberty, early_liberty, wrapper):
     figures = os.path.join(options.out, f"{side}_{corner}.txt")
     log = os.path.join(options.out, f"{side}_{corner}.log")
     if os.path.exists(figures):
         os.remove(figures)
     environment = dict(os.environ, HOC_SIDE=side, HOC_CORNER=corner, HOC_SDC=options.sdc, HOC_FIGURES=figures,
                        HOC_NETLIST=options.netlist, HOC_SPEF=options.spef, HOC_LIBERTY=liberty,
-                       HOC_WRAPPER=wrapper)
+                       HOC_EARLY_LIBERTY=early_liberty or "", HOC_WRAPPER=wrapper)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(options.threads), TIMER]
     with open(log, "w") as handle:
@@ -92,7 +97,53 @@ def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def compare(block_path, view_path):
+def clock_to_output_masked(path):
+    """Lines of a view with the library name, the comment and each clock-to-output table masked, and the
+    masked tables."""
+    lines = []
+    tables = []
+    timing_type = table = pin = ""
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if re.match(r"library \(", line):
+                line = "library"
+            elif re.match(r"\s*comment\s*:", line):
+                line = "comment"
+            elif match := re.match(r"\s*pin\(\"([^\"]+)\"\)", line):
+                pin = match.group(1)
+            elif re.match(r"\s*timing\(\)", line):
+                timing_type = table = ""
+            elif match := re.match(r"\s*timing_type : (\w+);", line):
+                timing_type = match.group(1)
+            elif match := re.match(r"\s*(\w+)\(\w*\) \{", line):
+                table = match.group(1)
+            elif (re.match(r"\s*values\(", line) and table in ("cell_rise", "cell_fall")
+                  and timing_type in ("rising_edge", "falling_edge")):
+                tables.append((pin, table, line.strip()))
+                line = "clock to output"
+            lines.append(line)
+    return lines, tables
+
+
+def compare_text(late_path, early_path):
+    """Report lines and failures: the early view must equal the late one outside its clock-to-output
+    tables."""
+    late, late_tables = clock_to_output_masked(late_path)
+    early, early_tables = clock_to_output_masked(early_path)
+    for number, (late_line, early_line) in enumerate(zip(late, early), 1):
+        if late_line != early_line:
+            return [f"FAIL early view differs from the late view outside the clock-to-output tables at line {number}: "
+                    f"{early_line.strip()}"], 1
+    if len(late) != len(early):
+        return [f"FAIL early view has {len(early)} lines, the late view {len(late)}"], 1
+    if not late_tables:
+        return ["FAIL no clock-to-output table in the late view"], 1
+    changed = sum(late_table != early_table for late_table, early_table in zip(late_tables, early_tables))
+    return [f"PASS early view equals the late view but for {changed} of {len(late_tables)} clock-to-output tables"], 0
+
+
+def compare(block_path, view_path, figures, not_judged=""):
     """Table rows and the number of failures at one corner."""
     block, clocks = read_figures(block_path)
     view, view_clocks = read_figures(view_path)
@@ -108,31 +159,33 @@ def compare(block_path, view_path):
         groups.setdefault(group_of(port), []).append(port)
     for group, ports in groups.items():
         clock = ",".join(sorted({clocks[port] for port in ports}))
-        for kind, label, worst, judged in FIGURES:
-            keys = [(port, f"{kind}_{rf}") for port in ports for rf in ("rise", "fall")]
-            keys = [key for key in keys if key in block or key in view]
-            if not keys:
+        for block_kind, view_kind, label, worst, judged in figures:
+            pairs = [((port, f"{block_kind}_{rf}"), (port, f"{view_kind}_{rf}"))
+                     for port in ports for rf in ("rise", "fall")]
+            pairs = [(ours, theirs) for ours, theirs in pairs if ours in block or theirs in view]
+            if not pairs:
                 continue
-            one_sided = [key for key in keys if (block.get(key) is None) != (view.get(key) is None)]
-            both = [key for key in keys if block.get(key) is not None and view.get(key) is not None]
+            one_sided = [ours for ours, theirs in pairs if (block.get(ours) is None) != (view.get(theirs) is None)]
+            both = [(ours, theirs) for ours, theirs in pairs
+                    if block.get(ours) is not None and view.get(theirs) is not None]
             if not both and not one_sided:
                 rows.append(("PASS", group, clock, label, "none", "none", "", "untimed in both"))
                 continue
-            difference = max((abs(block[key] - view[key]) for key in both), default=0.0)
-            over = [key for key in both
-                    if abs(block[key] - view[key]) > max(LIMIT_PS, LIMIT_SHARE * abs(block[key]))]
+            difference = max((abs(block[ours] - view[theirs]) for ours, theirs in both), default=0.0)
+            over = [ours for ours, theirs in both
+                    if abs(block[ours] - view[theirs]) > max(LIMIT_PS, LIMIT_SHARE * abs(block[ours]))]
             verdict = "FAIL" if over or one_sided else "PASS"
             note = ""
             if one_sided:
-                note = f"{len(one_sided)} of {len(keys)} timed on one side only ({one_sided[0][0]} {one_sided[0][1]})"
+                note = f"{len(one_sided)} of {len(pairs)} timed on one side only ({one_sided[0][0]} {one_sided[0][1]})"
             elif over:
-                note = f"{len(over)} of {len(keys)} over the limit"
+                note = f"{len(over)} of {len(pairs)} over the limit"
             if not judged:
                 verdict = "INFO"
-                note = "not judged: the view has the late delay only"
+                note = not_judged
             failures += verdict == "FAIL"
-            block_worst = worst((block[key] for key in both), default=None)
-            view_worst = worst((view[key] for key in both), default=None)
+            block_worst = worst((block[ours] for ours, _ in both), default=None)
+            view_worst = worst((view[theirs] for _, theirs in both), default=None)
             rows.append((verdict, group, clock, label,
                          "none" if block_worst is None else f"{block_worst:.1f}",
                          "none" if view_worst is None else f"{view_worst:.1f}", f"{difference:.1f}", note))
@@ -147,6 +200,10 @@ def main():
     parser.add_argument("--views", default="build/views", help="folder of jialing_hoc_CORNER.lib")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
                         help="a view to check in place of the one in --views")
+    parser.add_argument("--early", action="store_true",
+                        help="also check jialing_hoc_CORNER_early.lib, read with -min beside the late view")
+    parser.add_argument("--early-liberty", action="append", default=[], metavar="CORNER=FILE",
+                        help="an early view to check in place of the one in --views")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--out", default="build/views/work/liberty_check")
     parser.add_argument("--jobs", type=int, default=2)
@@ -159,25 +216,37 @@ def main():
     for item in options.liberty:
         corner, path = item.split("=", 1)
         libraries[corner] = path
-    for path in [options.netlist, options.spef, options.sdc] + [libraries[corner] for corner in options.corners]:
+    early_libraries = {}
+    if options.early or options.early_liberty:
+        options.early = True
+        early_libraries = {corner: os.path.join(options.views, f"jialing_hoc_{corner}_early.lib")
+                           for corner in options.corners}
+        for item in options.early_liberty:
+            corner, path = item.split("=", 1)
+            early_libraries[corner] = path
+    for path in [options.netlist, options.spef, options.sdc] + list(libraries.values()) + list(early_libraries.values()):
         if not os.path.isfile(path):
             sys.exit(f"check_liberty_views: FAIL, missing {path}")
     wrapper = os.path.join(options.out, "jialing_hoc_wrapper.v")
     write_wrapper(options.netlist, wrapper)
 
-    # The block and its view are timed in separate runs of sta, since the view's cell and the netlist's
+    # The block and its views are timed in separate runs of sta, since the views' cell and the netlist's
     # module share the name jialing_hoc.
-    jobs = [(side, corner) for corner in options.corners for side in ("block", "view")]
+    sides = ("block", "view", "early") if options.early else ("block", "view")
+    jobs = [(side, corner) for corner in options.corners for side in sides]
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        results = list(pool.map(lambda job: run_side(*job, options, os.path.abspath(libraries[job[1]]), wrapper),
+        results = list(pool.map(lambda job: run_side(*job, options, os.path.abspath(libraries[job[1]]),
+                                                     early_libraries.get(job[1]) and
+                                                     os.path.abspath(early_libraries[job[1]]), wrapper),
                                 jobs))
 
     failures = 0
     report = []
     runs = {(side, corner): (code, figures, log) for side, corner, code, figures, log in results}
+    header = ("verdict", "group", "clock", "figure", "block ps", "view ps", "diff ps", "")
     for corner in options.corners:
         report.append(f"corner {corner}: block from {options.netlist} and {options.spef}, view {libraries[corner]}")
-        broken = [(side, code, log) for side in ("block", "view")
+        broken = [(side, code, log) for side in sides
                   for code, figures, log in [runs[(side, corner)]]
                   if code != 0 or not os.path.isfile(figures)]
         if broken:
@@ -186,16 +255,24 @@ def main():
                 failures += 1
             report.append("")
             continue
-        rows, corner_failures = compare(runs[("block", corner)][1], runs[("view", corner)][1])
-        if not rows:
-            rows = [("FAIL", "", "", "", "", "", "", "no port timed")]
-            corner_failures = 1
-        failures += corner_failures
-        header = ("verdict", "group", "clock", "figure", "block ps", "view ps", "diff ps", "")
-        widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-        for row in [header] + rows:
-            report.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-        report.append("")
+        sections = [("view", LATE_VIEW, "not judged: the late view has the late delay only")]
+        if options.early:
+            sections.append(("early", EARLY_VIEW, ""))
+        for side, figures, not_judged in sections:
+            if side == "early":
+                report.append(f"corner {corner}: early view {early_libraries[corner]}, read with -min beside the late view")
+                lines, text_failures = compare_text(libraries[corner], early_libraries[corner])
+                report += lines
+                failures += text_failures
+            rows, corner_failures = compare(runs[("block", corner)][1], runs[(side, corner)][1], figures, not_judged)
+            if not rows:
+                rows = [("FAIL", "", "", "", "", "", "", "no port timed")]
+                corner_failures = 1
+            failures += corner_failures
+            widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+            for row in [header] + rows:
+                report.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+            report.append("")
     verdict = f"check_liberty_views: FAIL ({failures})" if failures else "check_liberty_views: PASS"
     report.append(f"limit: {LIMIT_PS:g} ps or {100 * LIMIT_SHARE:g}% of the block's figure, whichever is larger")
     report.append(verdict)

@@ -20,8 +20,14 @@ if {$side eq "block"} {
   read_liberty $::env(HOC_LIBERTY)
   read_verilog $::env(HOC_WRAPPER)
   link_design jialing_hoc_wrapper
+} elseif {$side eq "early"} {
+  # as a top reads the pair: the late view for max paths and setup, the early one for min paths and hold
+  read_liberty -max $::env(HOC_LIBERTY)
+  read_liberty -min $::env(HOC_EARLY_LIBERTY)
+  read_verilog $::env(HOC_WRAPPER)
+  link_design jialing_hoc_wrapper
 } else {
-  error "HOC_SIDE must be block or view, not $side"
+  error "HOC_SIDE must be block, view or early, not $side"
 }
 
 # The views SDC gives the clocks, case analysis and false paths. Its port delays, derates and

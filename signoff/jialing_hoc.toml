@@ -118,8 +118,12 @@ committed = "views/jialing_hoc.lef"
 built = "build/views/jialing_hoc.lef"
 
 [[rebuilt]]
-committed = "views/jialing_hoc_*.lib"
-built = "build/views/jialing_hoc_*.lib"
+committed = "views/jialing_hoc_??.lib"
+built = "build/views/jialing_hoc_??.lib"
+
+[[rebuilt]]
+committed = "views/jialing_hoc_??_early.lib"
+built = "build/views/jialing_hoc_??_early.lib"
 
 [[rebuilt]]
 committed = "views/jialing_hoc_*.sdc"
