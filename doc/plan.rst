@@ -698,6 +698,84 @@ never missed hold at the fast corner, while links between leaves missed on the o
 clock path that they do not share, even with equal arrivals. No chain ends on a synchronizer's first
 stage.
 
+Timing constraints
+==================
+
+Each mode has its own SDC, arranged by clock and interface, and every exception in it carries its
+reason in a comment. Port delays count from the registers' mean clock arrival, as the block's budgets
+are given after the clock tree. The exceptions are few, and each reaches only the registers that its
+reason names. The table gives their reach on the final layout, counted by ``make exception-reach``,
+which lists for each exception the endpoints that its paths end on, by cell pin and by startpoint, and
+fails on one that reaches nothing. For case analysis it counts the endpoints in the held port's
+fan-out. The setup bound and the hold false path of each pair reach the same endpoints and share a row.
+
+.. list-table:: Reach of the exceptions (run P16's layout)
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Where the paths end
+   * - func
+     - ``scan_mode`` held at 0
+     - 1,490
+     - fan-out of the reset's scan bypass: 1,405 flop ``D`` pins, 82 clock gate enables, 3 outputs
+   * - func
+     - ``scan_en`` held at 0
+     - 12,064
+     - the ``SE`` pins of 10,840 scan flops and 1,224 clock gates
+   * - func
+     - ``fabric_clk`` to ``core_clk``, 889 ps, no hold
+     - 44
+     - first stage of the request synchronizer, and the register bridge's address, write data and
+       write flag, which its handshake holds stable
+   * - func
+     - ``core_clk`` to ``fabric_clk``, 2.5 ns, no hold
+     - 35
+     - first stages of the acknowledge, interrupt and core-reset synchronizers, and the AHB read data
+   * - func
+     - ``core_rst_n``, 889 ps, no hold
+     - 1
+     - first stage of the core reset synchronizer
+   * - func
+     - ``fabric_rst_n``, 2.5 ns, no hold
+     - 1
+     - first stage of the fabric reset synchronizer
+   * - shift
+     - ``scan_mode`` held at 1
+     - 1,490
+     - as in ``func``
+   * - shift
+     - ``fabric_clk`` to the named crossing registers, 10 ns, no hold
+     - 44
+     - as in ``func``
+   * - shift
+     - ``core_clk`` to the named crossing registers, 10 ns, no hold
+     - 34
+     - as in ``func``, less the core-reset synchronizer, which scan mode holds
+   * - shift
+     - ``scan_en`` against ``fabric_clk`` into ``core_clk`` flops, 10 ns, no hold
+     - 11,971
+     - the core domain's ``SE`` pins, each also checked against its own reference
+   * - shift
+     - ``scan_en`` against ``core_clk`` into ``fabric_clk`` flops, 10 ns, no hold
+     - 93
+     - the fabric domain's ``SE`` pins, each also checked against its own reference
+   * - shift
+     - both reset ports, 10 ns, no hold
+     - 2
+     - first stages of the two reset synchronizers
+
+Of the timed endpoints, 81 of 23,604 in ``func`` and 12,144 of 35,667 in ``shift`` lie under a path
+exception. The reset bounds end on the synchronizers' first stages only. Those stages are plain flops
+that sample the reset level, so no asynchronous arc carries a reset port further into the block.
+
+In release 1.0 the two crossing bounds of ``shift`` were given between the clocks. Because ``scan_en`` is
+given against both trees, so that each flop is checked against its own domain's reference, they also
+covered the copies of the scan enable's paths against the other domain's reference (12,015 and 127
+endpoints in all). The crossing bounds now name the registers they end on, and the scan enable's copies
+have exceptions of their own with their reason. The bounds themselves, and so the timing, are unchanged.
+
 RTL freeze
 ==========
 
