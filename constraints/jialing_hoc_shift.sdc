@@ -42,11 +42,11 @@ set_input_delay {*}$core_reference -min 0 $core_scan_inputs
 set_output_delay {*}$core_reference -max 4000 $core_scan_outputs
 set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 
-# The scan enable reaches flops and clock gates of both domains.
+# The scan enable is given against the core domain's reference, which clocks all but 93 of its 12,064
+# loads. The fabric domain's 93 flops are checked against the same reference across the two trees, so
+# that the enable needs no exception.
 set_input_delay {*}$core_reference -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric_reference -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_reference -min 0 -add_delay [get_ports scan_en]
 
 # Functional ports keep their functional budgets, here against the shift clock.
 
@@ -96,20 +96,6 @@ set_false_path -hold -from [get_clocks fabric_clk] -to $fabric_to_core_ends
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric_ends
 # hold between separately built trees, as above
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric_ends
-
-# The exceptions below name the scan enable port's loads, since a net as -through point crashed the timer.
-set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction==input"]
-
-# The scan enable is given against both trees, so that every flop and clock gate is checked against its
-# own domain's reference. The copies of those paths against the other domain's reference only add the
-# offset between the two trees. They keep the shift period as their bound, with no hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through $scan_enable_loads -to [get_clocks core_clk]
-# other domain's reference, as above
-set_false_path -hold -from [get_clocks fabric_clk] -through $scan_enable_loads -to [get_clocks core_clk]
-# the same for the fabric domain's flops
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_enable_loads -to [get_clocks fabric_clk]
-# other domain's reference, as above
-set_false_path -hold -from [get_clocks core_clk] -through $scan_enable_loads -to [get_clocks fabric_clk]
 
 # resets
 

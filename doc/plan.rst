@@ -754,27 +754,20 @@ fan-out. The setup bound and the hold false path of each pair reach the same end
      - 34
      - as in ``func``, less the core-reset synchronizer, which scan mode holds
    * - shift
-     - ``scan_en`` against ``fabric_clk`` into ``core_clk`` flops, 10 ns, no hold
-     - 11,971
-     - the core domain's ``SE`` pins, each also checked against its own reference
-   * - shift
-     - ``scan_en`` against ``core_clk`` into ``fabric_clk`` flops, 10 ns, no hold
-     - 93
-     - the fabric domain's ``SE`` pins, each also checked against its own reference
-   * - shift
      - both reset ports, 10 ns, no hold
      - 2
      - first stages of the two reset synchronizers
 
-Of the timed endpoints, 81 of 23,604 in ``func`` and 12,144 of 35,667 in ``shift`` lie under a path
+Of the timed endpoints, 81 of 23,604 in ``func`` and 80 of 35,667 in ``shift`` lie under a path
 exception. The reset bounds end on the synchronizers' first stages only. Those stages are plain flops
 that sample the reset level, so no asynchronous arc carries a reset port further into the block.
 
-In release 1.0 the two crossing bounds of ``shift`` were given between the clocks. Because ``scan_en`` is
-given against both trees, so that each flop is checked against its own domain's reference, they also
-covered the copies of the scan enable's paths against the other domain's reference (12,015 and 127
-endpoints in all). The crossing bounds now name the registers they end on, and the scan enable's copies
-have exceptions of their own with their reason. The bounds themselves, and so the timing, are unchanged.
+In release 1.0 the two crossing bounds of ``shift`` were given between the clocks, and ``scan_en`` was
+given against both trees. Those bounds then also covered the scan enable's paths against the other
+domain's reference, 12,015 and 127 endpoints in all. The crossing bounds now name the registers they end
+on, and ``scan_en`` is given against the core domain's reference only. The fabric domain's 93 flops are
+checked against that reference across the two trees, with setup and hold, and met both in sign-off's
+timing of run P16's layout. The crossing bounds themselves are unchanged.
 
 RTL freeze
 ==========
