@@ -333,6 +333,9 @@ Views
        libraries loaded, from the extracted parasitics with the clock trees built (propagated clocks),
        and from an SDC without ``set_driving_cell``, which would otherwise add the clock port's driver
        to every arc
+   * - early Liberty at SS, TT and FF
+     - ``jialing_hoc_SS_early.lib`` and so on, the same model with the earliest clock-to-output
+       delays, for hold at the top (see below)
    * - netlists
      - Verilog of the final layout, one without physical cells (fill, decap, taps) and one with them and
        the supply connections
@@ -342,6 +345,133 @@ Views
      - the constraints of the modes ``func`` and ``shift`` as the block was closed to them
    * - output order
      - ``jialing_hoc.m_video_order.csv``, as in the table above
+
+Setup and hold at our outputs
+-----------------------------
+
+Each corner has two Liberty views of the cell ``jialing_hoc``, and the top reads both. The late view
+(``jialing_hoc_SS.lib``) serves the max paths and so setup, and the early view
+(``jialing_hoc_SS_early.lib``) serves the min paths and so hold. In OpenSTA that is ``read_liberty -max``
+and ``read_liberty -min``, and in another timer the early view is the corner's hold library. The two
+files differ only in their clock-to-output tables, and the input checks are the same in both. Setup
+comes from the latest data path and hold from the earliest, each against our own clock latency.
+
+Both views are nominal. The late view holds the latest path to each output as ``write_timing_model``
+writes it, without the SDC's derates. That command cannot give the earliest path, so the early view is
+written by our own script, ``flow/scripts/views_liberty_early.tcl``. It times the block in the same
+session setup, with one corner loaded, checks that every late table gives back the latest arrival it
+finds, and moves each clock-to-output table by the difference between the earliest path and the
+latest one. The top's own on-chip variation derates then apply to both views as to any cell.
+
+The table gives the clock-to-output delays of run P16 in ps, from the edge at our clock port to the
+output with 5 fF on it: the latest bit of each group as the late view holds it and the earliest bit as
+the early view holds it. ``make liberty-check`` found both views within 0.3 ps of the block at every
+corner, and it fails when the late view is read for hold in place of the early one
+(``make liberty-check-late-as-early``), by 4.3 ps at least (``irq`` at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - SS late
+     - SS early
+     - TT late
+     - TT early
+     - FF late
+     - FF early
+   * - ``m_video_tdata``
+     - ``core_clk``
+     - 674.1
+     - 450.9
+     - 475.5
+     - 334.4
+     - 361.6
+     - 266.9
+   * - ``m_video_tvalid``
+     - ``core_clk``
+     - 759.0
+     - 588.1
+     - 577.2
+     - 434.3
+     - 473.7
+     - 343.7
+   * - ``m_video_tuser``
+     - ``core_clk``
+     - 528.1
+     - 500.4
+     - 386.8
+     - 372.9
+     - 308.9
+     - 297.2
+   * - ``m_video_tlast``
+     - ``core_clk``
+     - 521.3
+     - 494.0
+     - 380.9
+     - 366.2
+     - 302.9
+     - 291.7
+   * - ``s_video_tready``
+     - ``core_clk``
+     - 772.1
+     - 495.3
+     - 572.1
+     - 363.1
+     - 460.4
+     - 288.5
+   * - ``s_gfx_tready``
+     - ``core_clk``
+     - 663.3
+     - 567.6
+     - 512.8
+     - 424.6
+     - 427.4
+     - 343.3
+   * - ``ahb_hrdata``
+     - ``fabric_clk``
+     - 199.6
+     - 151.8
+     - 138.6
+     - 109.3
+     - 104.6
+     - 84.0
+   * - ``ahb_hreadyout``
+     - ``fabric_clk``
+     - 179.6
+     - 164.3
+     - 127.9
+     - 118.2
+     - 99.1
+     - 92.0
+   * - ``ahb_hresp``
+     - ``fabric_clk``
+     - 196.8
+     - 179.8
+     - 136.8
+     - 127.7
+     - 103.6
+     - 97.7
+   * - ``irq``
+     - ``fabric_clk``
+     - 164.4
+     - 152.8
+     - 116.3
+     - 110.0
+     - 89.7
+     - 84.7
+   * - ``scan_out``
+     - ``core_clk`` and ``fabric_clk``
+     - 638.1
+     - 158.0
+     - 465.3
+     - 113.2
+     - 366.4
+     - 87.6
+
+``s_video_tready`` and ``m_video_tvalid`` spread the most. At SS their latest paths start at the core
+reset synchronizer (``u_core_reset_sync``), and their earliest at ``u_frame_seq/ready_q`` and at the
+valid register of the output FIFO (``u_video_path/u_out_fifo``).
 
 The GDS is streamed from the final layout by ``make gds``. The SRAMs have no layout in the kit, so they
 are empty cells in it.
@@ -359,10 +489,10 @@ What was not checked
   sample of 82 of the die's 408 windows. Four further draws of 82 windows (``--seed`` 2 to 5), run on
   the layout of run P15, which P16 repeats, each found no judged marker; the draws may overlap, and
   how many windows they covered together was not counted.
-* The Liberty views hold the late clock-to-output delay only, which the top also reads for hold at our
-  outputs. The block's early delay is shorter, by up to about 170 ps at SS on ``s_video_tready`` and
-  ``m_video_tvalid``, so hold at the top is judged pessimistically there. The views cover the
-  ``func`` mode only.
+* The early views come from our own script, not from the timer's model writer. Their clock-to-output
+  tables are the late view's, moved by the block's early-late difference at the pin's own load, so
+  the slope over load and the output transitions are those of the latest path. They were compared with
+  the block at 5 fF only. The views cover the ``func`` mode only.
 * The reset inputs' one-period bound stands in the SDC only: the timing model gives them a normal setup
   arc against their clock and no hold arc.
 * The views were read into a top level of one instance only (``make views-top-check``, which CI
