@@ -103,22 +103,24 @@ layout-check: final
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in scan-sim-final xcheck layout-check liberty-check curve-file-report exception-reach; do \
+	for check in scan-sim-final xcheck layout-check liberty-check views-top-check curve-file-report \
+		exception-reach; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off and the project's checks passed"
 
 # The test command. The committed views are read into a top level, and the same check is run on a
-# broken copy of them, which it must fail. Bench, coverage and mutants run beside the flow, which
-# stops after placement.
+# broken copy of them, which it must fail. Their SDC files need the built netlist and SPEF, so they are
+# timed in make signoff (views-top-check), not here. Bench, coverage and mutants run beside the flow,
+# which stops after placement.
 # Global placement alone is not legal, so the early sign-off and the floorplan check read the placed
 # database.
 ci:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory views-top-check
-	$(MAKE) --no-print-directory views-top-check-broken
+	$(MAKE) --no-print-directory views-abstract-check
+	$(MAKE) --no-print-directory views-abstract-check-broken
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
 	@echo "ci: 7 passed, 0 failed"
 

@@ -189,10 +189,9 @@ Every spread is within the plan's 10% of the period.
 Port budgets
 ============
 
-The port budgets are the time outside the block, measured from the clock edge at the register nearest
-the mean arrival above, at each corner. So a budget holds at the top only when the neighbour's
-registers see the edge together with ours, which the top's tree arranges with the mean insertion
-delay. Every input is
+The port budgets are the time outside the block, measured from the clock edge at a register near the
+mean arrival above. So a budget holds at the top only when the neighbour's registers see the edge
+together with ours, which the top's tree arranges with the mean insertion delay. Every input is
 driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF. Timing is at SS (0.63 V, 100 C) with 5%
 OCV, and hold also at TT and FF. Uncertainty is 27 ps (``core_clk``) and 75 ps (``fabric_clk``) for
 setup and 8 ps for hold.
@@ -246,6 +245,132 @@ The minimum external delay of every timed port is 0. In ``shift`` both clock por
 in both modes with these budgets. The worst setup slack was +15.5 ps (``func``, SS) and the worst
 hold slack +5.1 ps (FF), on a register-to-register path inside the block. That hold margin is small:
 timing the block flat inside a top level may read it smaller, so the top should check it there.
+
+Budgets at the top
+------------------
+
+Sign-off reads ``constraints/`` in one session for each corner and picks, at that corner, the register
+whose clock arrival is nearest the registers' mean. The hand-off SDC in ``views/`` fixes one register
+for each clock instead (``-reference_pin``), the one whose largest offset from the mean over SS, TT
+and FF is smallest, so the file reads the same at every corner and needs nothing but the netlist. On
+run P16 both pins lie within 0.1 ps of the mean at every corner. The timer counts a maximum delay from
+the pin's late arrival and a minimum delay from its early arrival, which differ by the 5% OCV derate
+on the tree. The arrivals below were read on the netlist view and SPEF of run P16 under the hand-off
+SDC (``make views-top-check``), each corner in its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - SS, early and late (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - ``u_curve_file/g_slice[13].g_entry[22].bit_q$_DFF_P_/CLK``
+     - 296.0, 344.4
+     - 224.0, 259.5
+     - 183.4, 211.4
+   * - ``fabric_clk``
+     - ``u_ahb_slave/ahb_hrdata[3]$_SDFF_PP0_/CLK``
+     - 59.7, 73.3
+     - 44.0, 53.0
+     - 35.0, 41.7
+
+Seen from our clock port, a budget is the delay in the SDC moved by the reference pin's late arrival.
+An input's data arrive at our pin the delay plus the arrival after the edge at our clock port. An
+output's data must be valid at our pin by the period plus the arrival less the delay, before the
+setup uncertainty. For example, at SS the timer starts ``s_video_tvalid`` at 700.4 ps (356.0 ps of
+external delay on 344.4 ps), and requires ``m_video_tvalid`` by 922.4 ps (889 ps plus 344.4 ps, less
+311 ps of external delay), which the setup uncertainty moves 27 ps earlier. The table gives these times for ``func`` and for
+the test ports in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay in the SDC (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``s_video_tdata``, ``s_video_tvalid``, ``s_video_tuser``, ``s_video_tlast``, ``scan_in[1..7]``
+     - in, by
+     - 356
+     - 700.4
+     - 615.5
+     - 567.4
+   * - ``s_video_tready``, ``scan_out[1..7]``
+     - out, by
+     - 356
+     - 877.4
+     - 792.5
+     - 744.4
+   * - ``s_gfx_tdata``, ``s_gfx_tvalid``, ``s_gfx_tuser``, ``s_gfx_tlast``
+     - in, by
+     - 444
+     - 788.4
+     - 703.5
+     - 655.4
+   * - ``s_gfx_tready``
+     - out, by
+     - 444
+     - 789.4
+     - 704.5
+     - 656.4
+   * - ``m_video_tdata``, ``m_video_tvalid``, ``m_video_tuser``, ``m_video_tlast``
+     - out, by
+     - 311
+     - 922.4
+     - 837.5
+     - 789.4
+   * - ``m_video_tready``
+     - in, by
+     - 311
+     - 655.4
+     - 570.5
+     - 522.4
+   * - AHB-Lite inputs, ``scan_in[0]``
+     - in, by
+     - 1,375
+     - 1,448.3
+     - 1,428.0
+     - 1,416.7
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``irq``, ``scan_out[0]``
+     - out, by
+     - 1,375
+     - 1,198.3
+     - 1,178.0
+     - 1,166.7
+   * - ``shift``: ``scan_in[1..7]``, ``scan_en``
+     - in, by
+     - 4,000
+     - 4,344.4
+     - 4,259.5
+     - 4,211.4
+   * - ``shift``: ``scan_in[0]``
+     - in, by
+     - 4,000
+     - 4,073.3
+     - 4,053.0
+     - 4,041.7
+   * - ``shift``: ``scan_out[1..7]``
+     - out, by
+     - 4,000
+     - 6,344.4
+     - 6,259.5
+     - 6,211.4
+   * - ``shift``: ``scan_out[0]``
+     - out, by
+     - 4,000
+     - 6,073.3
+     - 6,053.0
+     - 6,041.7
+
+Every minimum delay is 0, so for hold the timer takes an input's new data to arrive no earlier than the
+reference pin's early arrival after the edge at our clock port, and requires an output to keep its
+data until then: 296.0, 224.0 and 183.4 ps on ``core_clk`` and 59.7, 44.0 and 35.0 ps on
+``fabric_clk`` at SS, TT and FF.
 
 Resets
 ======
@@ -342,7 +467,11 @@ Views
    * - SPEF
      - parasitics extracted from the final routes with the kit's rules
    * - SDC
-     - the constraints of the modes ``func`` and ``shift`` as the block was closed to them
+     - the constraints of the modes ``func`` and ``shift`` as the timer holds them after reading
+       ``constraints/`` on the final layout, written by ``write_sdc``: port delays as numbers against
+       the reference pins above, the propagated clocks, and each exception with its reason. They
+       source nothing, unlike ``constraints/``, which loads sign-off's helper to find the reference
+       pins at each corner
    * - output order
      - ``jialing_hoc.m_video_order.csv``, as in the table above
 
@@ -495,9 +624,12 @@ What was not checked
   the block at 5 fF only. The views cover the ``func`` mode only.
 * The reset inputs' one-period bound stands in the SDC only: the timing model gives them a normal setup
   arc against their clock and no hold arc.
-* The views were read into a top level of one instance only (``make views-top-check``, which CI
+* The views were read into a top level of one instance only (``make views-abstract-check``, which CI
   runs): the LEF's 321 signal pins equal each Liberty view's, with the same directions, a netlist of
   one instance links against them, the notch is free of obstructions and pins, every pin lies on an
-  edge, and the top times at SS, TT and FF. Three input bits reach no timing check in the views, since
+  edge, and the top times at SS, TT and FF. The SDC views were read only with the block's own netlist
+  and SPEF (``make views-top-check``). There each corner and mode gave the worst slacks of
+  ``constraints/`` to within 0.9 ps, which is how far the early or late arrivals of the two files'
+  reference pins lie apart. Three input bits reach no timing check in the views, since
   the ``func`` SDC holds them or leaves them unread: ``ahb_htrans[0]``, ``scan_en`` and ``scan_mode``.
   The block has not been placed or timed inside the SoC's own top level.

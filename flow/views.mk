@@ -17,11 +17,14 @@ HOC_VIEW_TEXTS := jialing_hoc.lef \
 
 HOC_VIEW_LIBERTY := $(addprefix views-liberty-,$(HOC_VIEW_CORNERS))
 HOC_VIEW_LIBERTY_EARLY := $(addprefix views-liberty-early-,$(HOC_VIEW_CORNERS))
+HOC_VIEW_MODES := func shift
+HOC_VIEW_SDCS := $(addprefix views-sdc-,$(HOC_VIEW_MODES))
+HOC_SDC_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: views views-copy views-abstract $(HOC_VIEW_LIBERTY) $(HOC_VIEW_LIBERTY_EARLY) views-update \
+.PHONY: views views-copy views-abstract $(HOC_VIEW_LIBERTY) $(HOC_VIEW_LIBERTY_EARLY) $(HOC_VIEW_SDCS) views-update \
 	liberty-check liberty-check-merged liberty-check-late-as-early
 
-# GDS, SPEF, SDC and pin order as built. The kit has one set of extraction rules, so one SPEF serves
+# GDS, SPEF and pin order as built. The kit has one set of extraction rules, so one SPEF serves
 # every corner.
 views-copy: gds final-spef
 	@mkdir -p $(HOC_VIEWS_WORK)
@@ -30,10 +33,6 @@ views-copy: gds final-spef
 		source=$${pair%%:*}; target=$(HOC_VIEWS)/$${pair#*:}; \
 		test -f $$source || { echo "views: missing $$source"; exit 1; }; \
 		cmp -s $$source $$target || cp $$source $$target; \
-	done
-	@for mode in func shift; do \
-		{ echo "# copied by make views from constraints/jialing_hoc_$$mode.sdc, which sign-off reads for the mode $$mode"; \
-		  cat $(HOC_ROOT)/constraints/jialing_hoc_$$mode.sdc; } > $(HOC_VIEWS)/jialing_hoc_$$mode.sdc; \
 	done
 	@test $$(grep -c "^set_driving_cell" $(HOC_SDC)) -eq 1 || \
 		{ echo "views: expected one set_driving_cell line in $(HOC_SDC)"; exit 1; }
@@ -71,7 +70,37 @@ $(HOC_VIEW_LIBERTY_EARLY): views-liberty-early-%: views-liberty-%
 		HOC_OUTPUT=$(HOC_VIEWS)/jialing_hoc_$*_early.lib \
 		openroad -exit -no_init -threads $(HOC_VIEW_THREADS) $(HOC_SCRIPTS)/views_liberty_early.tcl
 
-views: views-abstract $(HOC_VIEW_LIBERTY) $(HOC_VIEW_LIBERTY_EARLY)
+# The SDC of each mode as the timer holds it after reading the block's constraints on the final
+# layout: port delays as numbers against fixed reference pins, the reasons of the exceptions carried
+# over, and no source of the sign-off helper. The helper chooses the reference pins, so it is an input.
+$(HOC_VIEW_SDCS): views-sdc-%: final-spef
+	@$(HOC_STAGE) --name views_sdc_$* --stamp $(HOC_VIEWS_WORK)/jialing_hoc_$*.sdc.stamp \
+		--log $(HOC_VIEWS_WORK)/jialing_hoc_$*.sdc.log \
+		--inputs $(HOC_SCRIPTS)/views_sdc.tcl $(HOC_SCRIPTS)/sdc_items.tcl $(HOC_COMMON) \
+		$(HOC_ROOT)/constraints/jialing_hoc_$*.sdc $(HOC_SDC_HELPER) $(HOC_FINAL_ODB) $(HOC_FINAL_SPEF) \
+		--outputs $(HOC_VIEWS)/jialing_hoc_$*.sdc -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_MODE=$* HOC_INPUT=$(HOC_FINAL_ODB) HOC_SPEF=$(HOC_FINAL_SPEF) \
+		HOC_OUTPUT=$(HOC_VIEWS)/jialing_hoc_$*.sdc \
+		openroad -exit -no_init -threads $(HOC_VIEW_THREADS) $(HOC_SCRIPTS)/views_sdc.tcl
+
+# The SDC stage must fail on constraints whose SRAM derate write_sdc leaves out and whose added false
+# path has no reason. This target passes only if it does, on both.
+HOC_LOST := $(HOC_VIEWS_WORK)/lost
+.PHONY: views-sdc-lost
+views-sdc-lost: final-spef
+	@$(PYTHON) $(HOC_ROOT)/tests/cases/views_sdc_lost.py $(HOC_SDC) $(HOC_LOST)/jialing_hoc_func.lost.sdc
+	@if env HOC_ROOT=$(HOC_ROOT) HOC_MODE=func HOC_CONSTRAINTS=$(HOC_LOST)/jialing_hoc_func.lost.sdc \
+		HOC_INPUT=$(HOC_FINAL_ODB) HOC_SPEF=$(HOC_FINAL_SPEF) HOC_OUTPUT=$(HOC_LOST)/jialing_hoc_func.sdc \
+		openroad -exit -no_init -threads $(HOC_VIEW_THREADS) $(HOC_SCRIPTS)/views_sdc.tcl > $(HOC_LOST)/views_sdc.log 2>&1; then \
+		echo "views-sdc-lost: the SDC stage passed the broken constraints"; exit 1; \
+	fi; \
+	grep -q "^Error: lost in the written SDC: derate libcell:fakeram_256x" $(HOC_LOST)/views_sdc.log || \
+		{ echo "views-sdc-lost: the SRAM derate was not found lost"; exit 1; }; \
+	grep -q "^Error: set_false_path .* with a reason" $(HOC_LOST)/views_sdc.log || \
+		{ echo "views-sdc-lost: the false path without a reason was not found"; exit 1; }; \
+	grep "^Error" $(HOC_LOST)/views_sdc.log; echo "views-sdc-lost: the SDC stage failed on the broken constraints, as it must"
+
+views: views-abstract $(HOC_VIEW_LIBERTY) $(HOC_VIEW_LIBERTY_EARLY) $(HOC_VIEW_SDCS)
 	@cd $(HOC_VIEWS) && ls -l jialing_hoc.gds jialing_hoc.spef jialing_hoc.v jialing_hoc.physical.v $(HOC_VIEW_TEXTS)
 
 # Copies the text views into views/, where they are committed.
@@ -81,7 +110,7 @@ views-update: views
 
 # Every port group timed from each corner's Liberty views and from the block's netlist and SPEF. The
 # early view is read with -min beside the late one and judged on the block's earliest clock-to-output
-# delays, with the early derates.
+# delays.
 liberty-check: views
 	$(PYTHON) $(HOC_ROOT)/scripts/check_liberty_views.py --netlist $(HOC_VIEWS)/jialing_hoc.v \
 		--spef $(HOC_VIEWS)/jialing_hoc.spef --sdc $(HOC_VIEWS_SDC) --views $(HOC_VIEWS) --early \
@@ -128,23 +157,48 @@ liberty-check-late-as-early: views
 # LEF against each Liberty view, the link of a one-instance netlist, the notch, the pins' edges, and
 # top-level timing. It reads only committed files, so CI runs it.
 HOC_TOP_CHECK := $(HOC_BUILD)/views_top_check
-.PHONY: views-top-check views-top-check-broken
-views-top-check:
+.PHONY: views-top-check views-abstract-check views-abstract-check-broken views-sdc-check views-top-check-old-sdc
+views-abstract-check:
 	@mkdir -p $(HOC_TOP_CHECK)
 	env HOC_VIEWS=$(HOC_ROOT)/views HOC_OUT=$(HOC_TOP_CHECK)/committed \
 		openroad -exit -no_init -threads 1 -log $(HOC_TOP_CHECK)/committed.log $(HOC_ROOT)/scripts/check_views_top.tcl \
 		| grep -E "^(PASS|FAIL|INFO|CHECK_VIEWS_TOP)"; exit $${PIPESTATUS[0]}
 
 # The same check must fail on views with a renamed LEF pin and an obstruction in the notch.
-views-top-check-broken:
+views-abstract-check-broken:
 	@mkdir -p $(HOC_TOP_CHECK)
 	$(PYTHON) $(HOC_ROOT)/tests/cases/views_broken.py $(HOC_ROOT)/views $(HOC_TOP_CHECK)/broken_views
 	@if env HOC_VIEWS=$(HOC_TOP_CHECK)/broken_views HOC_OUT=$(HOC_TOP_CHECK)/broken \
 		openroad -exit -no_init -threads 1 -log $(HOC_TOP_CHECK)/broken.log $(HOC_ROOT)/scripts/check_views_top.tcl > /dev/null; then \
-		echo "views-top-check-broken: the check passed the broken views"; exit 1; \
+		echo "views-abstract-check-broken: the check passed the broken views"; exit 1; \
 	fi; \
 	report=$(HOC_TOP_CHECK)/broken/report.txt; \
 	for item in pins_SS pins_TT pins_FF link notch_obstructions notch_pins pins_on_edge; do \
-		grep -q "^FAIL  $$item " $$report || { echo "views-top-check-broken: $$item did not fail"; exit 1; }; \
+		grep -q "^FAIL  $$item " $$report || { echo "views-abstract-check-broken: $$item did not fail"; exit 1; }; \
 	done; \
-	grep -E "^FAIL" $$report; echo "views-top-check-broken: the check failed on the broken views, as it must"
+	grep -E "^FAIL" $$report; echo "views-abstract-check-broken: the check failed on the broken views, as it must"
+
+# Each committed SDC view read on the block's netlist view and SPEF, where neither source nor the
+# sign-off helper can be reached, and timed at SS, TT and FF, each in its own run, against the same
+# timing from constraints/. The netlist and SPEF are not committed, so this part needs the views built.
+views-sdc-check: views
+	$(PYTHON) $(HOC_ROOT)/scripts/check_views_sdc.py --views $(HOC_ROOT)/views \
+		--netlist $(HOC_VIEWS)/jialing_hoc.v --spef $(HOC_VIEWS)/jialing_hoc.spef --out $(HOC_TOP_CHECK)/sdc
+
+views-top-check: views-abstract-check views-sdc-check
+
+# The SDC views of release 1.0 source the helper, so the check must fail on them while reading them.
+HOC_OLD_SDC := $(HOC_ROOT)/tests/cases/views_sdc_1_0
+views-top-check-old-sdc: views
+	@if $(PYTHON) $(HOC_ROOT)/scripts/check_views_sdc.py --views $(HOC_OLD_SDC) \
+		--netlist $(HOC_VIEWS)/jialing_hoc.v --spef $(HOC_VIEWS)/jialing_hoc.spef --out $(HOC_TOP_CHECK)/old_sdc > /dev/null; then \
+		echo "views-top-check-old-sdc: the check passed the SDC views of release 1.0"; exit 1; \
+	fi; \
+	report=$(HOC_TOP_CHECK)/old_sdc/report.txt; \
+	for mode in $(HOC_VIEW_MODES); do \
+		for corner in $(HOC_VIEW_CORNERS); do \
+			grep -q "^FAIL  view_$${mode}_$${corner} .*the SDC sources /opt/signoff/sdc.tcl" $$report || \
+				{ echo "views-top-check-old-sdc: $$mode at $$corner did not fail on the sourced helper"; exit 1; }; \
+		done; \
+	done; \
+	grep -E "^FAIL  view_" $$report; echo "views-top-check-old-sdc: the check failed on the sourced helper, as it must"
