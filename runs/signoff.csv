@@ -5,7 +5,7 @@ jialing_hoc,bench_pixels_per_kcycle,1000
 jialing_hoc,cell_area_um2,11415.2
 jialing_hoc,core_area_um2,38368.7
 jialing_hoc,die_area_um2,39231.9
-jialing_hoc,excepted_endpoints,24450
+jialing_hoc,excepted_endpoints,322
 jialing_hoc,exceptions,17
 jialing_hoc,hold_slack_ns,0.005066
 jialing_hoc,max_delays_ns,13.389
