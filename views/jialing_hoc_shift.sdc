@@ -1189,7 +1189,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_case_analysis 1 [get_ports {scan_mode}]
 set_timing_derate -early 0.950
 set_timing_derate -late 1.050
-set_timing_derate -cell_delay -early 0.900 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
-set_timing_derate -cell_delay -late 1.100 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.900 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+set_timing_derate -cell_delay -early 0.900 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.100 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+set_timing_derate -cell_delay -late 1.100 [get_lib_cells {fakeram_256x64/fakeram_256x64}]

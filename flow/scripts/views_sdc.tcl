@@ -147,6 +147,20 @@ foreach line $raw_lines {
   lappend text $line
 }
 file delete $raw
+
+# write_sdc gives the lib cell derates in an order that changed between two runs on one layout, so
+# each run of them is sorted for a file that repeats.
+set sorted {}
+set derates {}
+foreach line [concat $text [list ""]] {
+  if {[string match "set_timing_derate * \\\[get_lib_cells *" $line]} {
+    lappend derates $line
+    continue
+  }
+  lappend sorted {*}[lsort $derates] $line
+  set derates {}
+}
+set text [lrange $sorted 0 end-1]
 set handle [open $output w]
 puts $handle [join $text \n]
 close $handle
