@@ -7,8 +7,10 @@ hard macro. It takes video from the adjacent pipeline on its west edge, graphics
 on its south edge and control over AHB-Lite on the west edge, and it gives the composed video to the
 display encoder, whose hard macro sits in the notch of our L-shaped outline. The SoC has one instance.
 This note is for placing and connecting that instance at the top level. Unless a figure names another
-run, it comes from run P16, the signed-off layout of the frozen RTL (commit ``c42888a``), which
-``make signoff`` built from a clean checkout and which the README's Status section reports.
+run, it comes from run P16, the layout of the frozen RTL (commit ``c42888a``) that ``make signoff``
+built from a clean checkout for release 1.0. Run P18 built release 1.0.1 the same way and repeated
+that layout byte for byte, and its sign-off, checks and views reports gave the same figures, so the
+figures hold for both. The views and their checks are those of release 1.0.1.
 
 Placement
 =========

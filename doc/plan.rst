@@ -709,7 +709,7 @@ which lists for each exception the endpoints that its paths end on, by cell pin 
 fails on one that reaches nothing. For case analysis it counts the endpoints in the held port's
 fan-out. The setup bound and the hold false path of each pair reach the same endpoints and share a row.
 
-.. list-table:: Reach of the exceptions (run P16's layout)
+.. list-table:: Reach of the exceptions (runs P16 and P18, one layout)
    :header-rows: 1
 
    * - Mode
@@ -767,7 +767,7 @@ given against both trees. Those bounds then also covered the scan enable's paths
 domain's reference, 12,015 and 127 endpoints in all. The crossing bounds now name the registers they end
 on, and ``scan_en`` is given against the core domain's reference only. The fabric domain's 93 flops are
 checked against that reference across the two trees, with setup and hold, and met both in sign-off's
-timing of run P16's layout. The crossing bounds themselves are unchanged.
+timing of run P18. The crossing bounds themselves are unchanged.
 
 RTL freeze
 ==========

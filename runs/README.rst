@@ -7,7 +7,9 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the locked uncerta
 with ideal clocks up to P4, with the built trees from P5 (marked GR where global-route parasitics
 are meant), and as sign-off read it from extracted parasitics where the row says so. Overflow is
 global-routing overflow. DRC is the router's markers and sign-off's deck.
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run (``--record``).
+``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with. They were
+written by run P15 (``--record``), and the exceptions' figures again on run P16's layout after the
+``shift`` constraints changed (``--only exceptions,record --record``).
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +184,23 @@ global-routing overflow. DRC is the router's markers and sign-off's deck.
      - 0 router markers, 0 judged DRC markers
      - 11,415
      - ``p16_clean_release.rst``
+   * - P17
+     - ``7334d3d``, clean clone, ``build/`` empty; views of ``876466b``
+     - ``make signoff`` stopped by hand during the views; the new view stages and checks pass
+     - not run
+     - not run
+     - not run
+     - none
+     - 0 router markers
+     - 11,415
+     - ``p17_flow_cleanup.rst``
+   * - P18
+     - ``876466b``, clean clone, ``build/`` empty, brought to ``1b28c31`` before its views
+     - ``make signoff`` in 2 h 32.7 min, stopped once and resumed: SIGNOFF PASS, the project's checks pass; ``signoff run --release`` at ``1b28c31``: SIGNOFF PASS
+     - +15.5 (sign-off)
+     - 0 (sign-off)
+     - +23.4 SS, +13.2 TT, +5.1 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 11,415
+     - ``p18_release_1_0_1.rst``
