@@ -88,8 +88,8 @@ views. The committed views equalled the rebuilt ones, now ten files with the ear
      - 64.5, 46.7, 38.9 ps
      - the same
 
-The exceptions' count moved because the ``shift`` constraints changed: the scan enable is given against
-the core domain's reference only, and the crossing bounds name their registers. ``runs/signoff.csv``
+The count of endpoints under an exception moved because the ``shift`` constraints changed: the scan
+enable is given against the core domain's reference only, and the crossing bounds name their registers. ``runs/signoff.csv``
 took the new count from ``signoff run --only exceptions,record --record`` on run P16's build before
 this run, and the ``record`` check then passed here.
 
