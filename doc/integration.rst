@@ -246,9 +246,9 @@ The minimum external delay of every timed port is 0. In ``shift`` both clock por
 10 ns clock, and the functional ports keep their ``func`` budgets. ``scan_en`` is given against the
 core domain's reference, and the fabric domain's 93 flops check it against that reference across the
 two trees, which assumes that the tester drives both clock ports from one edge. Sign-off's timing of
-run P18 passed in both modes with these budgets. The worst setup slack was +15.5 ps (``func``, SS) and the worst
-hold slack +5.1 ps (FF), on a register-to-register path inside the block. That hold margin is small:
-timing the block flat inside a top level may read it smaller, so the top should check it there.
+run P18 passed in both modes with these budgets. The worst setup slack was +15.5 ps (``func``, SS) and
+the worst hold slack +5.1 ps (FF), on a register-to-register path inside the block. That hold margin
+is small: timing the block flat inside a top level may read it smaller, so the top should check it there.
 
 Budgets at the top
 ------------------
