@@ -94,7 +94,9 @@ took the new count from ``signoff run --only exceptions,record --record`` on run
 this run, and the ``record`` check then passed here.
 
 The release run, ``signoff run signoff/jialing_hoc.toml --release -j 8`` on this build at ``1b28c31``:
-SIGNOFF PASS, 30 checks passed, frozen, antenna, levels and faults not applicable (16.4 min).
+SIGNOFF PASS, 30 checks passed, frozen, antenna, levels and faults not applicable (16.4 min). The same
+at ``6365ce9``, which adds the README and the run records of the release, on the same build: SIGNOFF
+PASS, 30 checks passed (19.2 min, beside a CI run).
 
 Not done: the block was not timed inside the SoC's top level, and the DRC deck ran on sign-off's sample
 of windows (see the README).

@@ -29,7 +29,8 @@ the `record` check against `runs/signoff.csv` among them, and `frozen`, `antenna
 layout: `SCAN PASS`, `XCHECK PASS`, `check_layout: PASS`, `check_liberty_views: PASS`,
 `CHECK_VIEWS_TOP: PASS`, `CHECK_VIEWS_SDC: PASS`, the curve file report and the exception report.
 Then `signoff run signoff/jialing_hoc.toml --release` on P18's build, with the checkout at
-`1b28c31`, gave **SIGNOFF PASS** (30 checks passed, 16.4 min). The layout is the
+`1b28c31`, gave **SIGNOFF PASS** (30 checks passed, 16.4 min), and again at `6365ce9`, the README and
+run records of this release, on the same build (SIGNOFF PASS, 30 checks passed). The layout is the
 one of release 1.0 (run P16): every stage database through the threshold-voltage ECO, and the final
 DEF and netlist, are the same files byte for byte.
 
@@ -220,8 +221,8 @@ the scripts use and checks that the tools are present.
 | `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
 | `make signoff` | everything to the GDS and the views, then the whole `signoff run`, then `scan-sim-final`, `xcheck`, `layout-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
-`make ci` passed in 30.8 minutes on a clean clone of commit `876466b`, run as `.ci/run` with an empty
-environment and `HOME`, at low priority beside a flow run (26 minutes alone at `37ecba3`). `make signoff` fails while any of its checks misses, including a miss that
+`make ci` passed in 28.4 minutes on a clean clone of commit `6365ce9`, run as `.ci/run` with an empty
+environment and `HOME`, beside a sign-off run (26 minutes alone at `37ecba3`). `make signoff` fails while any of its checks misses, including a miss that
 `signoff/pending` lists. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
 results repeat exactly at that count.
 
