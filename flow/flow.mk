@@ -45,7 +45,7 @@ define hoc_openroad_stage
 		$(HOC_OPENROAD) -log $(basename $(4)).openroad.log $(HOC_SCRIPTS)/$(2)
 endef
 
-.PHONY: synth floorplan global-place place place-report early check-floorplan
+.PHONY: synth floorplan global-place spares place place-report early check-floorplan
 
 synth:
 	@test -n "$(strip $(HOC_RTL))" || { echo "synth: no design.json and no HOC_RTL"; exit 1; }
@@ -76,8 +76,20 @@ global-place: floorplan
 		HOC_OUTPUT=$(HOC_PLACE)/shift_constraints.txt $(HOC_OPENROAD) $(HOC_SCRIPTS)/check_constraints.tcl
 	@$(call hoc_openroad_stage,global_place,global_place.tcl,$(HOC_FLOORPLAN)/2_6_scan_swap.odb,$(HOC_PLACE)/3_1_global_place.odb)
 
-place: global-place
-	@$(call hoc_openroad_stage,repair_design,repair_design.tcl,$(HOC_PLACE)/3_1_global_place.odb,$(HOC_PLACE)/3_2_repair_design.odb)
+# Spare islands join right after global placement, so that detailed placement, the trees, the repairs
+# and the router all see them. Their plan is what the spare check compares the final layout with.
+HOC_SPARES_ODB := $(HOC_PLACE)/3_1_spares.odb
+HOC_SPARE_PLAN := $(HOC_PLACE)/jialing_hoc.spares_plan.csv
+spares: global-place
+	@$(HOC_STAGE) --name spares --stamp $(HOC_SPARES_ODB).stamp --log $(HOC_PLACE)/3_1_spares.log \
+		--inputs $(HOC_SCRIPTS)/spares.tcl $(HOC_SCRIPTS)/scan_common.tcl $(HOC_COMMON) $(HOC_PLACE)/3_1_global_place.odb \
+		--outputs $(HOC_SPARES_ODB) $(HOC_SPARE_PLAN) -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_PLACE)/3_1_global_place.odb HOC_OUTPUT=$(HOC_SPARES_ODB) \
+		HOC_SPARE_PLAN=$(HOC_SPARE_PLAN) $(HOC_OPENROAD) -log $(HOC_PLACE)/3_1_spares.openroad.log \
+		$(HOC_SCRIPTS)/spares.tcl
+
+place: spares
+	@$(call hoc_openroad_stage,repair_design,repair_design.tcl,$(HOC_SPARES_ODB),$(HOC_PLACE)/3_2_repair_design.odb)
 	@$(call hoc_openroad_stage,detail_place,detail_place.tcl,$(HOC_PLACE)/3_2_repair_design.odb,$(HOC_PLACE)/3_3_detail_place.odb)
 	@$(call hoc_openroad_stage,repair_timing,repair_timing.tcl,$(HOC_PLACE)/3_3_detail_place.odb,$(HOC_PLACED_ODB))
 

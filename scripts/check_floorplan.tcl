@@ -407,12 +407,18 @@ proc check_scan {block stage} {
   set scan 0
   set enables_wrong 0
   set unstitched 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFFHQ* $master]} {
       incr plain
     }
     if {![string match SDFH* $master]} continue
+    # spare flops keep their scan pins tied
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     incr scan
     if {![driven_by_port [[$inst findITerm SE] getNet] scan_en]} {
       incr enables_wrong
@@ -422,7 +428,7 @@ proc check_scan {block stage} {
     }
   }
   judge [expr {!$plain && $scan && !$enables_wrong}] scan_flops \
-    "$stage: $scan SDFH, $plain DFFHQ left, $enables_wrong scan enables not from scan_en"
+    "$stage: $scan SDFH, $plain DFFHQ left, $enables_wrong scan enables not from scan_en, $spares spare SDFH apart"
   if {$unstitched} {
     record NOTE scan_chains "$stage: $unstitched of $scan scan inputs still on their own output; chains not stitched, not judged"
   } else {

@@ -104,10 +104,15 @@ proc hoc_scan_port_center {name} {
 }
 
 # Scan flops by domain: {domain {{x y inst} ...}}
+# Spare cells (flow/scripts/spares.tcl) are on no chain: their scan pins stay tied.
+proc hoc_is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc hoc_scan_flops {} {
   set flops {}
   foreach inst [[hoc_block] getInsts] {
-    if {[hoc_scan_kind [$inst getMaster]] ne "scan"} continue
+    if {[hoc_scan_kind [$inst getMaster]] ne "scan" || [hoc_is_spare $inst]} continue
     if {[$inst findITerm QN] eq "NULL"} {
       error "[$inst getName] has no QN, and the chains assume that every stage inverts"
     }

@@ -320,7 +320,7 @@ set over {}
 set enables_wrong 0
 foreach inst [$block getInsts] {
   set kind [hoc_scan_kind [$inst getMaster]]
-  if {$kind ni {scan gate}} continue
+  if {$kind ni {scan gate} || [hoc_is_spare $inst]} continue
   set enable [[$inst findITerm SE] getNet]
   if {$enable eq "NULL" || ![hoc_scan_enabled $enable]} {
     incr enables_wrong
