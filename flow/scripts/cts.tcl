@@ -113,6 +113,18 @@ set gate_span [hoc_to_dbu 30.0]
 set gate_loads 16
 set copies 0
 set cloned 0
+
+# The tree builder leaves a sink unconnected where two sinks share a point (run P19 lost one gate's
+# clock so), so each gate takes the first free point one site east of its centre and on.
+array set gate_points {}
+proc hoc_free_point {x y} {
+  global gate_points
+  while {[info exists gate_points($x,$y)]} {
+    incr x 54
+  }
+  set gate_points($x,$y) 1
+  return [list $x $y]
+}
 foreach gate $gates {
   set points {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -134,8 +146,7 @@ foreach gate $gates {
       incr sum_x [lindex $point 0]
       incr sum_y [lindex $point 1]
     }
-    set x [expr {$sum_x / [llength $part]}]
-    set y [expr {$sum_y / [llength $part]}]
+    lassign [hoc_free_point [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]] x y
     if {$first} {
       $gate setLocation $x $y
       set first 0
@@ -222,6 +233,19 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 # nearest, and a buffer left without loads goes.
 hoc_global_connect
 detailed_placement
+
+# every clock pin still on a net
+set unclocked 0
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] eq "NULL"} {
+    puts "Error: [$inst getName]/CLK has no net after the tree builder"
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  error "$unclocked clock pins left without a net"
+}
 
 proc hoc_leaf_nets {} {
   set leaves {}
