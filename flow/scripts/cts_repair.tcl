@@ -26,10 +26,11 @@ set_case_analysis 0 [get_ports scan_en]
 # setup and hold repair
 # Global routing cost 33 ps of setup, so setup is repaired with 10 ps to spare. The scan enable is
 # lifted for hold, so that the shift paths along the chains are repaired too. The hold margin covers
-# the change to routed parasitics, which took 6 ps at the fast corner by global routing.
+# the change to routed parasitics, which took 6 ps at the fast corner by global routing, on top of
+# the 12 ps that the later stages keep.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 18
 set_case_analysis 0 [get_ports scan_en]
 
 hoc_global_connect

@@ -39,8 +39,11 @@ lassign [hoc_snapshot] cells_before nets_before
 
 # Slews first, with 10% to spare, since the new routes took four copied gates' enables from under
 # the limit to 328 ps at sign-off (run P13). Then setup with 5 ps to spare, since a gate's enable
-# lost 5.6 ps between the parasitics read here and sign-off's (run P12), then hold with 5 ps to spare
-# (3 ps left one fast-corner endpoint 0.005 ps short at sign-off). The scan enable's case is lifted
+# lost 5.6 ps between the parasitics read here and sign-off's (run P12), then hold with 12 ps to spare.
+# A top level reads hold inside the block 4 to 6 ps worse than the block alone, so the block leaves at
+# least 10 ps at every corner beyond the clock uncertainty; the repair's margin of 12 keeps that with
+# 2 ps for the difference between these parasitics and sign-off's (a margin of 5 left +5.1 ps at the
+# fast corner in run P18, and 3 left one endpoint 0.005 ps short in run P8). The scan enable's case is lifted
 # for slews and hold, as in the earlier stages, so that the shift paths are repaired too.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
@@ -48,7 +51,7 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
 hoc_corner_slacks
 

@@ -29,7 +29,8 @@ report_tns
 # repair on global-route parasitics
 # Routed wires cost setup on long nets that the placement estimate had short (run P5). The resizer
 # routes its own changes, and the legalizer's moves are routed between the incremental marks. The scan
-# enable is lifted for slews and hold, as in the earlier stages.
+# enable is lifted for slews and hold, as in the earlier stages. Hold keeps the ECO's margin of 12 ps
+# (eco.tcl), so that the routed block needs few hold buffers more.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -39,7 +40,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
 hoc_global_connect
 global_route -start_incremental
