@@ -95,6 +95,16 @@ def netlist_masters(path):
     return masters
 
 
+def scan_flops(path):
+    flops = []
+    with open(path) as handle:
+        for line in handle:
+            match = INSTANCE.match(line)
+            if match and match.group(1).startswith("SDFH"):
+                flops.append(match.group(2).strip().removeprefix("\\"))
+    return flops
+
+
 def liberty_models(folder, log):
     os.makedirs(folder, exist_ok=True)
     files = []
@@ -177,6 +187,21 @@ def main():
     chains = read_chains(options.chains)
     write_header(chains, options.chains, os.path.join(out, "scan_chains.svh"))
     print("chains: " + " ".join(f"{chain}:{len(chains[chain])}" for chain in range(CHAINS)))
+
+    # Every scan flop is on a chain but the spares, whose scan pins stay tied.
+    flops = scan_flops(netlist)
+    on_chains = {name for stages in chains.values() for name in stages}
+    spares = sorted(name for name in flops if name.startswith("spare_"))
+    print(f"scan flops: {len(flops)}, {len(on_chains)} on the chains, {len(spares)} spare flops apart")
+    missing = sorted(name for name in flops if name not in on_chains and not name.startswith("spare_"))
+    if missing:
+        fail(f"{len(missing)} scan flops on no chain, the first {missing[0]}")
+    spares_on = sorted(name for name in spares if name in on_chains)
+    if spares_on:
+        fail(f"{len(spares_on)} spare flops on a chain, the first {spares_on[0]}")
+    unknown = sorted(on_chains - set(flops))
+    if unknown:
+        fail(f"{len(unknown)} chain stages are no scan flop of the netlist, the first {unknown[0]}")
 
     # build and run
     binary = os.path.join(out, "obj", "jialing_hoc_scan_tb")

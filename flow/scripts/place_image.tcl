@@ -6,6 +6,10 @@ if {[catch {
   foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Scale\ bar} {
     gui::set_display_controls $control visible false
   }
+  # spare islands picked out in the first highlight colour
+  if {[llength [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_*]]} {
+    select -type Inst -name spare_* -highlight 0
+  }
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set width [expr {double([$die xMax]) / $dbu}]
