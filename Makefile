@@ -7,7 +7,7 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report scan scan-sim \
-	scan-sim-final xcheck layout-check signoff clean \
+	scan-sim-final scan-sim-spare-on-chain xcheck layout-check signoff clean \
 	exception-reach exception-reach-unreached
 
 all: place
@@ -86,6 +86,18 @@ scan-sim-final: final
 	$(PYTHON) scripts/scan_shift_sim.py --db $(HOC_FINAL_ODB) --chains $(HOC_CHAINS) \
 		--out build/final/scan_sim --jobs 6
 
+# The shift simulation must fail on a chain list with a spare flop on a chain.
+scan-sim-spare-on-chain: final
+	@mkdir -p build/final/scan_sim_spare
+	$(PYTHON) tests/cases/scan_chains_spare.py $(HOC_CHAINS) $(HOC_SPARE_PLAN) build/final/scan_sim_spare/chains.csv
+	@if $(PYTHON) scripts/scan_shift_sim.py --db $(HOC_FINAL_ODB) --chains build/final/scan_sim_spare/chains.csv \
+		--out build/final/scan_sim_spare --jobs 6 > build/final/scan_sim_spare/result.txt 2>&1; then \
+		echo "scan-sim-spare-on-chain: the simulation passed a spare flop on a chain"; exit 1; \
+	fi; \
+	grep "spare flops on a chain" build/final/scan_sim_spare/result.txt || \
+		{ echo "scan-sim-spare-on-chain: failed for another reason"; cat build/final/scan_sim_spare/result.txt; exit 1; }
+	@echo "scan-sim-spare-on-chain: failed as it must"
+
 # Four-state reset check in Icarus, on the synthesized netlist since Icarus cannot elaborate the RTL
 xcheck: synth
 	scripts/xcheck.sh
@@ -96,6 +108,35 @@ layout-check: final
 	env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_REPORT=$(HOC_BUILD)/layout_check/report.txt \
 		scripts/check_layout.sh
 
+# Spare islands of the final layout against the plan that the spare stage wrote: connections, clocks,
+# chains, mix, area and reach
+HOC_SPARE_CHECK := $(HOC_BUILD)/spare_check
+HOC_SPARE_CHECK_ENV := env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_SPARE_PLAN=$(HOC_SPARE_PLAN) \
+	HOC_CHAINS=$(HOC_CHAINS)
+.PHONY: spare-check spare-check-broken
+spare-check: final
+	@mkdir -p $(HOC_SPARE_CHECK)
+	@$(HOC_SPARE_CHECK_ENV) HOC_REPORT=$(HOC_SPARE_CHECK)/report.txt openroad -exit -no_init -threads 2 \
+		scripts/check_spares.tcl > $(HOC_SPARE_CHECK)/check.log 2>&1; status=$$?; \
+	cat $(HOC_SPARE_CHECK)/report.txt || echo "spare-check: no report, see $(HOC_SPARE_CHECK)/check.log"; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(HOC_SPARE_CHECK)/report.txt)" = "SPARES PASS"
+
+# The same check must fail on a layout with six spare faults, naming each. This target passes only
+# if it does.
+spare-check-broken: final
+	@mkdir -p $(HOC_SPARE_CHECK)
+	@if $(HOC_SPARE_CHECK_ENV) HOC_BREAK=$(CURDIR)/tests/cases/spares_broken.tcl HOC_REPORT=$(HOC_SPARE_CHECK)/broken.txt \
+		openroad -exit -no_init -threads 2 scripts/check_spares.tcl > $(HOC_SPARE_CHECK)/broken.log 2>&1; then \
+		echo "spare-check-broken: the check passed the broken layout"; exit 1; \
+	fi; \
+	for check in resized missing tie_input output clock island_class; do \
+		subject=$$(sed -n "s/^spares_broken: $$check //p" $(HOC_SPARE_CHECK)/broken.log); \
+		test -n "$$subject" || { echo "spare-check-broken: the $$check fault was not made, see $(HOC_SPARE_CHECK)/broken.log"; exit 1; }; \
+		grep -E "^FAIL +$$check +$$subject( |$$)" $(HOC_SPARE_CHECK)/broken.txt || \
+			{ echo "spare-check-broken: no $$check failure for $$subject"; exit 1; }; \
+	done; \
+	echo "spare-check-broken: the check failed on the six faults, as it must"
+
 # From a clean checkout to the GDS and the hand-off views, then the whole sign-off, which compares the
 # committed views with the rebuilt ones, and the project's own checks and reports. Every check runs
 # even where an earlier one failed, and the target fails if any did. Sign-off passes with items open
@@ -103,7 +144,7 @@ layout-check: final
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in scan-sim-final xcheck layout-check liberty-check views-top-check curve-file-report \
+	for check in scan-sim-final xcheck layout-check spare-check liberty-check views-top-check curve-file-report \
 		exception-reach; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

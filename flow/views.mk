@@ -103,6 +103,18 @@ views-sdc-lost: final-spef
 views: views-abstract $(HOC_VIEW_LIBERTY) $(HOC_VIEW_LIBERTY_EARLY) $(HOC_VIEW_SDCS)
 	@cd $(HOC_VIEWS) && ls -l jialing_hoc.gds jialing_hoc.spef jialing_hoc.v jialing_hoc.physical.v $(HOC_VIEW_TEXTS)
 
+# Spare map: every spare cell with its master, place and clock net, for metal-only fixes
+HOC_VIEW_TEXTS += jialing_hoc.spares.csv
+.PHONY: views-spares
+views-spares: final
+	@$(HOC_STAGE) --name views_spares --stamp $(HOC_VIEWS_WORK)/spares.stamp --log $(HOC_VIEWS_WORK)/spares.log \
+		--inputs $(HOC_SCRIPTS)/views_spares.tcl $(HOC_COMMON) $(HOC_FINAL_ODB) \
+		--outputs $(HOC_VIEWS)/jialing_hoc.spares.csv -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_FINAL_ODB) HOC_OUTPUT=$(HOC_VIEWS)/jialing_hoc.spares.csv \
+		openroad -exit -no_init -threads $(HOC_VIEW_THREADS) $(HOC_SCRIPTS)/views_spares.tcl
+
+views: views-spares
+
 # Copies the text views into views/, where they are committed.
 views-update: views
 	mkdir -p $(HOC_ROOT)/views

@@ -132,3 +132,7 @@ built = "build/views/jialing_hoc_*.sdc"
 [[rebuilt]]
 committed = "views/jialing_hoc.m_video_order.csv"
 built = "build/views/jialing_hoc.m_video_order.csv"
+
+[[rebuilt]]
+committed = "views/jialing_hoc.spares.csv"
+built = "build/views/jialing_hoc.spares.csv"
