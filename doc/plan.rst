@@ -698,6 +698,86 @@ never missed hold at the fast corner, while links between leaves missed on the o
 clock path that they do not share, even with equal arrivals. No chain ends on a synchronizer's first
 stage.
 
+Spare cells
+===========
+
+The block carries islands of spare cells, so that a functional fix after tape-out needs new metal
+only. Each island holds a number of units of the mix below, with its own tie-low and tie-high cell.
+Every spare input is tied to the island's tie-low cell, and every spare output is left open. The mix
+covers what a metal-only fix reaches for. The sizes are those that the block's own logic and repairs
+use most in release 1.0.1 (run P18), so that a fix sees the delays that the rest of the block has.
+
+.. list-table:: One unit of the spare mix
+   :header-rows: 1
+
+   * - Class
+     - Cell
+     - Per unit
+     - Why this size
+   * - inverter
+     - ``INVx1``, ``INVx2`` (RVT)
+     - 2, 1
+     - ``INVx1`` is the block's most common cell (6,746), ``INVx2`` the size that repair moves up to
+   * - buffer
+     - ``BUFx2``, ``BUFx4f`` (RVT)
+     - 2, 1
+     - ``BUFx2`` is the hold and placement repairs' buffer (1,351 inserted), ``BUFx4f`` drives the
+       scan enable's tree
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1`` (RVT)
+     - 2 each
+     - the sizes the block uses (3,160 and 1,865)
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2`` (RVT)
+     - 1 each
+     - the kit's smallest usable size
+   * - XOR2, XNOR2
+     - ``XOR2x2``, ``XNOR2x2`` (RVT)
+     - 1 each
+     - the size the block uses most, and narrower than the x1
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1`` (RVT)
+     - 1 each
+     - the only usable size
+   * - AO22, AOI22
+     - ``AO22x1``, ``AOI22x1`` (RVT)
+     - 1 each
+     - the sizes the block uses
+   * - flip-flop
+     - ``SDFHx1`` (LVT)
+     - 2
+     - the block's own flop, with ``D``, ``SI`` and ``SE`` tied low
+
+The gates are RVT, the flavour that most of the block's simple gates take, so the spares leave the
+SLVT share alone. The tie cells are RVT too, because placement repairs the fan-out of the logic's LVT
+tie cells and would otherwise split the islands' tie nets. One unit takes 2.49 um2. The kit has no
+2:1 mux, so a mux is built as an ``AO22`` with an inverter on the select (``Y = A & ~S | B & S``), and a
+mux in front of a flop as the spare ``SDFHx1`` itself, whose scan mux takes the second input on ``SI``
+and the select on ``SE``.
+
+The islands are created by ``flow/scripts/spares.tcl`` right after global placement, so that detailed
+placement, the clock trees, every repair and the router see them. An island's centre may lie anywhere
+on the rows outside the notch, at least 4 um from every SRAM and out of the channels between SRAMs.
+A greedy cover first puts islands until every cell of the globally placed logic lies within 24 um of
+one, and six steps then move each island to the centre of the logic nearest it and complete the cover
+again, after which islands that others cover are dropped. This leaves 34 islands. The spare area of
+1.5% of the routed block's cell area at release 1.0.1 (170 um2) is shared out as 66 units, one per
+island and the rest in proportion to the logic nearest each island, so that islands in the dense
+hub and arms carry two units and two sparse ones at the notch's edge carry one. The cells of the
+SRAM channels lie up to 85 um from any island, because the channels hold no island.
+
+Spare flops take the clock of the domain they sit in. Their clock pin joins the domain's port net
+before the trees are built, so the tree builder hangs them on a leaf of that tree, and a later fix
+needs no clock wiring. The island nearest the fabric domain's registers (the register bridge and the
+bus slave, at the west edge) carries ``fabric_clk`` flops, and every other island ``core_clk`` flops.
+Spare flops are on no scan chain, so the eight chains keep their length.
+
+The spares are placed ``FIRM`` on legal sites, so every later legalization moves the logic round them
+and keeps each island in one piece. Gates, tie cells and tie nets are ``dont_touch``, so that no repair
+resizes, buffers or removes them. The flops are left free, since the tree builder stops on a
+``dont_touch`` flop. ``make spare-check`` holds the final layout to the plan that the spare stage
+writes, and ``make views`` writes the spare map ``views/jialing_hoc.spares.csv`` from the final layout.
+
 Timing constraints
 ==================
 
