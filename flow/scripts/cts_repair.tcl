@@ -25,12 +25,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 # setup and hold repair
 # Global routing cost 33 ps of setup, so setup is repaired with 10 ps to spare. The scan enable is
-# lifted for hold, so that the shift paths along the chains are repaired too. The hold margin covers
-# the change to routed parasitics, which took 6 ps at the fast corner by global routing, on top of
-# the 12 ps that the later stages keep.
+# lifted for hold, so that the shift paths along the chains are repaired too. Hold takes the later
+# stages' margin of 12 ps. A margin of 18 ps, to cover what global routing moves, took 8,005 hold
+# buffers here against 2,018 at 12 ps, and global route then found only 232 endpoints under 12 ps
+# to mend (trial run P19).
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 18
+repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
 
 hoc_global_connect
