@@ -204,3 +204,23 @@ written by run P15 (``--record``), and the exceptions' figures again on run P16'
      - 0 router markers, 0 judged DRC markers
      - 11,415
      - ``p18_release_1_0_1.rst``
+   * - P19
+     - trial clone of ``985a2ad`` with the flow of ``e7eca36`` and ``74064b0`` uncommitted, from P18's global placement
+     - spare islands, the tree stage fixed once, whole sign-off without views: FAIL on ``rebuilt`` (no views) and ``record`` (cell area)
+     - +12.6 (sign-off)
+     - 0 (sign-off)
+     - +22.2 SS, +19.8 TT, +11.5 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 12,085
+     - ``p19_spare_trial.rst``
+   * - P20
+     - ``5607f90``, clean clone, ``build/`` empty
+     - stopped by hand in the ECO stage once P19 showed the tree stage's hold margin of 18 ps too costly
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0 router markers
+     - not reported
+     - ``p19_spare_trial.rst``
