@@ -107,7 +107,7 @@ while {$grown} {
     set name [$inst getName]
     if {[dict exists $counted $name] || [dict exists $tree $name] || ![hoc_is_repeater $inst]} continue
     set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
     set loads 0
     set outside 0
     foreach iterm [[$output getNet] getITerms] {
