@@ -169,6 +169,7 @@ Open items and what was not checked (nothing is open in `signoff/pending`):
 | early Liberty at SS, TT and FF for hold: the same model with the earliest clock-to-output delays | `jialing_hoc_SS_early.lib`, `jialing_hoc_TT_early.lib`, `jialing_hoc_FF_early.lib` | yes |
 | SDC of each mode, written with `write_sdc` after reading `constraints/` on the final layout: port delays as numbers against fixed reference pins, each exception with its reason, nothing sourced | `jialing_hoc_func.sdc`, `jialing_hoc_shift.sdc` | yes |
 | output pin order for the encoder | `jialing_hoc.m_video_order.csv` | yes |
+| spare map: every spare cell with its master, class, island, centre and clock net, for metal-only fixes | `jialing_hoc.spares.csv` | yes |
 | GDS with fill, merged with the cells' layouts (the SRAMs are empty cells) | `jialing_hoc.gds` | no, rebuilt |
 | netlist without and with physical cells | `jialing_hoc.v`, `jialing_hoc.physical.v` | no, rebuilt |
 | SPEF, one extraction for every corner, since the kit has one set of rules | `jialing_hoc.spef` | no, rebuilt |
@@ -203,7 +204,7 @@ the scripts use and checks that the tools are present.
 | `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
-| `make place-report` | synthesis, floorplan, placement and the placed reports under `build/place/reports` |
+| `make place-report` | synthesis, floorplan, the spare islands after global placement, placement and the placed reports under `build/place/reports` |
 | `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
 | `make cts` | clock trees, the chains reordered along them, and timing repair |
 | `make global-route` | global routing with repair on its parasitics |
@@ -216,10 +217,11 @@ the scripts use and checks that the tools are present.
 | `make views-top-check` | `views-abstract-check`, then each committed SDC view timed on the built netlist and SPEF at SS, TT and FF in sessions that cannot source anything, against the same timing from `constraints/`; `make views-top-check-old-sdc` shows it failing on the SDC views of release 1.0, and `make views-sdc-lost` the SDC stage failing on a derate that `write_sdc` drops and an exception without a reason |
 | `make liberty-check` | times every port group from each corner's late and early Liberty views and from the block, and fails on a difference over 2 ps or 1%; `make liberty-check-late-as-early` shows it failing when the late views stand in for the early ones |
 | `make exception-reach` | the endpoints under each timing exception of both modes on the final layout, by cell pin and startpoint; fails on an exception that reaches nothing, as `make exception-reach-unreached` shows |
-| `make scan-sim-final` | the shift simulation through every chain of the final layout |
+| `make scan-sim-final` | the shift simulation through every chain of the final layout, with the spare flops counted apart; `make scan-sim-spare-on-chain` shows it failing on a chain list that holds a spare flop |
+| `make spare-check` | the spare islands of the final layout against the spare stage's plan: every spare present at its size, inputs tied to the island's own tie cell, outputs open, flops clocked from their domain's tree and on no chain, every class in every island, and each class's largest distance from any cell (at most 30 um outside the SRAM channels); `make spare-check-broken` shows it failing on six faults |
 | `make xcheck` | the four-state reset check of the control outputs (Icarus, on the synthesized netlist) |
 | `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
-| `make signoff` | everything to the GDS and the views, then the whole `signoff run`, then `scan-sim-final`, `xcheck`, `layout-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
+| `make signoff` | everything to the GDS and the views, then the whole `signoff run`, then `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
 `make ci` passed in 28.4 minutes on a clean clone of commit `6365ce9`, run as `.ci/run` with an empty
 environment and `HOME`, beside a sign-off run (26 minutes alone at `37ecba3`). `make signoff` fails while any of its checks misses, including a miss that
