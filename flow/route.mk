@@ -83,3 +83,5 @@ gds: final
 final-image: final
 	env HOC_INPUT=$(HOC_FINAL_ODB) HOC_IMAGE=$(HOC_FINAL)/jialing_hoc_routed.png QT_QPA_PLATFORM=offscreen \
 		timeout 900 openroad -no_init -gui $(HOC_SCRIPTS)/place_image.tcl
+	env HOC_NO_WIRES=1 HOC_INPUT=$(HOC_FINAL_ODB) HOC_IMAGE=$(HOC_FINAL)/jialing_hoc_spares.png QT_QPA_PLATFORM=offscreen \
+		timeout 900 openroad -no_init -gui $(HOC_SCRIPTS)/place_image.tcl

@@ -6,6 +6,12 @@ if {[catch {
   foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Scale\ bar} {
     gui::set_display_controls $control visible false
   }
+  # the islands' own picture leaves out the wires, which hide them
+  if {[info exists ::env(HOC_NO_WIRES)]} {
+    foreach control {Nets/Signal Nets/Clock Nets/Reset Nets/Tie\ off Nets/Scan Nets/Analog} {
+      gui::set_display_controls $control visible false
+    }
+  }
   # spare islands picked out in the first highlight colour
   if {[llength [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] spare_*]]} {
     select -type Inst -name spare_* -highlight 0
