@@ -7,10 +7,8 @@ hard macro. It takes video from the adjacent pipeline on its west edge, graphics
 on its south edge and control over AHB-Lite on the west edge, and it gives the composed video to the
 display encoder, whose hard macro sits in the notch of our L-shaped outline. The SoC has one instance.
 This note is for placing and connecting that instance at the top level. Unless a figure names another
-run, it comes from run P16, the layout of the frozen RTL (commit ``c42888a``) that ``make signoff``
-built from a clean checkout for release 1.0. Run P18 built release 1.0.1 the same way and repeated
-that layout byte for byte, and its sign-off, checks and views reports gave the same figures, so the
-figures hold for both. The views and their checks are those of release 1.0.1.
+run, it comes from run P21, the layout of the frozen RTL (commit ``c42888a``) that ``make`` built
+from a clean checkout for release 1.1. The views and their checks are those of release 1.1.
 
 Placement
 =========
@@ -68,7 +66,7 @@ outline. There are 321 signal pins and two supply ports.
 The output pins run down the notch's west edge to its inner corner and then east along its south edge,
 at a pitch of 1.44 um, with 2 um kept clear at the corner. This order is the one the encoder's pins
 must follow. The pin stage writes it as ``jialing_hoc.m_video_order.csv`` for the hand-off, and the
-table below is that file from run P16. Positions are pin centres.
+table below is that file from run P21. Positions are pin centres.
 
 .. csv-table::
    :header: Order, Port, Edge, x (um), y (um), Layer
@@ -125,7 +123,7 @@ centre) west of a ``VDD`` strap. The seven pairs west of the notch run the full 
 carries the grid's horizontal straps, and no signal runs above M7. The top's grid must reach every M9
 strap, because the drop below was found with each strap fed over its length.
 
-Sign-off's static analysis of run P16 found 1.29% (9.0 mV of the typical corner's 0.7 V) at most, on ``VSS``, at the workload's power of 60.2 mW and with
+Sign-off's static analysis of run P21 found 1.29% (9.0 mV of the typical corner's 0.7 V) at most, on ``VSS``, at the workload's power of 60.7 mW and with
 3 mW for each of the five SRAMs, as the specification's
 limits assume. Drops of the levels add up, so of the chip's 3% per rail the block takes 1.3%, and the
 top's grid down to our M9 pins may take 1.7% (about 11.9 mV).
@@ -136,7 +134,7 @@ Clocks
 ``core_clk`` (889 ps) and ``fabric_clk`` (2.5 ns) are asynchronous to each other. Each has its own tree
 inside the block, and the SRAMs hang on the ``core_clk`` register tree. The top's tree should deliver
 each clock to our port earlier than to the neighbouring registers by our mean insertion delay, which
-is the clock arrival at our register clock pins measured from the port. The layout check of run P16
+is the clock arrival at our register clock pins measured from the port. The layout check of run P21
 (``make layout-check``, extracted parasitics, ``func`` mode) gave:
 
 .. list-table::
@@ -150,42 +148,42 @@ is the clock arrival at our register clock pins measured from the port. The layo
      - Spread (ps)
    * - ``core_clk``
      - SS
-     - 312.3
-     - 344.6
-     - 376.8
-     - 64.5
+     - 299.9
+     - 342.1
+     - 376.7
+     - 76.8
    * - ``core_clk``
      - TT
-     - 236.9
-     - 259.7
-     - 283.6
-     - 46.7
+     - 227.9
+     - 258.4
+     - 288.6
+     - 60.7
    * - ``core_clk``
      - FF
-     - 192.0
-     - 211.6
-     - 230.9
-     - 38.9
+     - 187.3
+     - 211.1
+     - 240.2
+     - 52.9
    * - ``fabric_clk``
      - SS
-     - 71.8
-     - 73.3
-     - 75.4
-     - 3.6
+     - 73.9
+     - 75.5
+     - 76.7
+     - 2.8
    * - ``fabric_clk``
      - TT
-     - 51.8
-     - 53.0
-     - 54.8
-     - 3.1
+     - 52.8
+     - 54.5
+     - 55.5
+     - 2.7
    * - ``fabric_clk``
      - FF
-     - 40.4
-     - 41.6
-     - 43.4
-     - 3.0
+     - 41.2
+     - 42.9
+     - 43.9
+     - 2.7
 
-The SRAM clock pins arrive between 6 ps before and 33 ps after the register mean at every corner.
+The SRAM clock pins arrive between 5 ps before and 13 ps after the register mean at every corner.
 Every spread is within the plan's 10% of the period.
 
 Port budgets
@@ -246,9 +244,10 @@ The minimum external delay of every timed port is 0. In ``shift`` both clock por
 10 ns clock, and the functional ports keep their ``func`` budgets. ``scan_en`` is given against the
 core domain's reference, and the fabric domain's 93 flops check it against that reference across the
 two trees, which assumes that the tester drives both clock ports from one edge. Sign-off's timing of
-run P18 passed in both modes with these budgets. The worst setup slack was +15.5 ps (``func``, SS) and
-the worst hold slack +5.1 ps (FF), on a register-to-register path inside the block. That hold margin
-is small: timing the block flat inside a top level may read it smaller, so the top should check it there.
+run P21 passed in both modes with these budgets. The worst setup slack was +12.7 ps (``func``, SS), on
+a register-to-register path inside the block, and the worst hold slack +10.8 ps (FF), from a register
+to the write data of the statistics SRAM. That hold margin is small: timing the block flat inside a
+top level may read it smaller, so the top should check it there.
 
 Budgets at the top
 ------------------
@@ -257,9 +256,11 @@ Sign-off reads ``constraints/`` in one session for each corner and picks, at tha
 whose clock arrival is nearest the registers' mean. The hand-off SDC in ``views/`` fixes one register
 for each clock instead (``-reference_pin``), the one whose largest offset from the mean over SS, TT
 and FF is smallest, so the file reads the same at every corner and needs nothing but the netlist. On
-run P16 both pins lie within 0.1 ps of the mean at every corner. The timer counts a maximum delay from
+run P21 both pins lie within 0.1 ps of the mean at every corner. The spare flops count among the
+registers, and the ``fabric_clk`` pin is a spare flop's. Its clock stays on the fabric tree whatever
+a metal-only fix does with that flop, so the reference holds. The timer counts a maximum delay from
 the pin's late arrival and a minimum delay from its early arrival, which differ by the 5% OCV derate
-on the tree. The arrivals below were read on the netlist view and SPEF of run P16 under the hand-off
+on the tree. The arrivals below were read on the netlist view and SPEF of run P21 under the hand-off
 SDC (``make views-top-check``), each corner in its own run.
 
 .. list-table::
@@ -271,21 +272,21 @@ SDC (``make views-top-check``), each corner in its own run.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - ``u_curve_file/g_slice[13].g_entry[22].bit_q$_DFF_P_/CLK``
-     - 296.0, 344.4
-     - 224.0, 259.5
-     - 183.4, 211.4
+     - ``u_gfx_path/u_reader/g_desc[0].desc_y_q[2]$_DFF_P_/CLK``
+     - 292.5, 342.5
+     - 222.1, 258.6
+     - 182.5, 211.2
    * - ``fabric_clk``
-     - ``u_ahb_slave/ahb_hrdata[3]$_SDFF_PP0_/CLK``
-     - 59.7, 73.3
-     - 44.0, 53.0
-     - 35.0, 41.7
+     - ``spare_i27_flop_1/CLK``
+     - 61.7, 75.6
+     - 45.3, 54.4
+     - 36.0, 42.8
 
 Seen from our clock port, a budget is the delay in the SDC moved by the reference pin's late arrival.
 An input's data arrive at our pin the delay plus the arrival after the edge at our clock port. An
 output's data must be valid at our pin by the period plus the arrival less the delay, before the
-setup uncertainty. For example, at SS the timer starts ``s_video_tvalid`` at 700.4 ps (356.0 ps of
-external delay on 344.4 ps), and requires ``m_video_tvalid`` by 922.4 ps (889 ps plus 344.4 ps, less
+setup uncertainty. For example, at SS the timer starts ``s_video_tvalid`` at 698.5 ps (356.0 ps of
+external delay on 342.5 ps), and requires ``m_video_tvalid`` by 920.5 ps (889 ps plus 342.5 ps, less
 311 ps of external delay), which the setup uncertainty moves 27 ps earlier. The table gives these times for ``func`` and for
 the test ports in ``shift``.
 
@@ -301,79 +302,79 @@ the test ports in ``shift``.
    * - ``s_video_tdata``, ``s_video_tvalid``, ``s_video_tuser``, ``s_video_tlast``, ``scan_in[1..7]``
      - in, by
      - 356
-     - 700.4
-     - 615.5
-     - 567.4
+     - 698.5
+     - 614.6
+     - 567.2
    * - ``s_video_tready``, ``scan_out[1..7]``
      - out, by
      - 356
-     - 877.4
-     - 792.5
-     - 744.4
+     - 875.5
+     - 791.6
+     - 744.2
    * - ``s_gfx_tdata``, ``s_gfx_tvalid``, ``s_gfx_tuser``, ``s_gfx_tlast``
      - in, by
      - 444
-     - 788.4
-     - 703.5
-     - 655.4
+     - 786.5
+     - 702.6
+     - 655.2
    * - ``s_gfx_tready``
      - out, by
      - 444
-     - 789.4
-     - 704.5
-     - 656.4
+     - 787.5
+     - 703.6
+     - 656.2
    * - ``m_video_tdata``, ``m_video_tvalid``, ``m_video_tuser``, ``m_video_tlast``
      - out, by
      - 311
-     - 922.4
-     - 837.5
-     - 789.4
+     - 920.5
+     - 836.6
+     - 789.2
    * - ``m_video_tready``
      - in, by
      - 311
-     - 655.4
-     - 570.5
-     - 522.4
+     - 653.5
+     - 569.6
+     - 522.2
    * - AHB-Lite inputs, ``scan_in[0]``
      - in, by
      - 1,375
-     - 1,448.3
-     - 1,428.0
-     - 1,416.7
+     - 1,450.6
+     - 1,429.4
+     - 1,417.8
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``irq``, ``scan_out[0]``
      - out, by
      - 1,375
-     - 1,198.3
-     - 1,178.0
-     - 1,166.7
+     - 1,200.6
+     - 1,179.4
+     - 1,167.8
    * - ``shift``: ``scan_in[1..7]``, ``scan_en``
      - in, by
      - 4,000
-     - 4,344.4
-     - 4,259.5
-     - 4,211.4
+     - 4,342.5
+     - 4,258.6
+     - 4,211.2
    * - ``shift``: ``scan_in[0]``
      - in, by
      - 4,000
-     - 4,073.3
-     - 4,053.0
-     - 4,041.7
+     - 4,075.6
+     - 4,054.4
+     - 4,042.8
    * - ``shift``: ``scan_out[1..7]``
      - out, by
      - 4,000
-     - 6,344.4
-     - 6,259.5
-     - 6,211.4
+     - 6,342.5
+     - 6,258.6
+     - 6,211.2
    * - ``shift``: ``scan_out[0]``
      - out, by
      - 4,000
-     - 6,073.3
-     - 6,053.0
-     - 6,041.7
+     - 6,075.6
+     - 6,054.4
+     - 6,042.8
 
 Every minimum delay is 0, so for hold the timer takes an input's new data to arrive no earlier than the
 reference pin's early arrival after the edge at our clock port, and requires an output to keep its
-data until then: 296.0, 224.0 and 183.4 ps on ``core_clk`` and 59.7, 44.0 and 35.0 ps on
+data until then: 292.5, 222.1 and 182.5 ps on ``core_clk`` and 61.7, 45.3 and 36.0 ps on
 ``fabric_clk`` at SS, TT and FF.
 
 Resets
@@ -404,10 +405,10 @@ Resets.
 Scan
 ====
 
-Every flop is a scan flop (``SDFH``) on one of eight chains, and no chain crosses domains. Chain 0
-holds the fabric domain and is shifted by ``fabric_clk``, and chains 1 to 7 hold the core domain and
-are shifted by ``core_clk``. ``SDFH`` has only an inverted output, so each stage inverts, and a chain
-of odd length gives its input inverted at ``scan_out``.
+Every flop is a scan flop (``SDFH``). All but the 132 spare flops are on one of eight chains, and no
+chain crosses domains. Chain 0 holds the fabric domain and is shifted by ``fabric_clk``, and chains 1
+to 7 hold the core domain and are shifted by ``core_clk``. ``SDFH`` has only an inverted output, so
+each stage inverts, and a chain of odd length gives its input inverted at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +416,7 @@ of odd length gives its input inverted at ``scan_out``.
    * - Chain
      - ``scan_in``, ``scan_out``
      - Domain
-     - Stages (run P16)
+     - Stages (run P21)
      - At ``scan_out``
    * - 0
      - bit 0
@@ -439,7 +440,7 @@ inactive. Each rising edge moves every chain by one stage, so 1,536 edges load t
 clock gates take ``scan_en`` on their test enable, so every register is clocked during shift.
 ``scan_en`` goes to 0 for capture, which runs at functional speed and is covered by the ``func`` timing.
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. The shift simulation through every chain
-of the final layout (``make scan-sim-final``) passed on run P16 with 10,840 stages and 1,792 shift
+of the final layout (``make scan-sim-final``) passed on run P21 with 10,840 stages and 1,792 shift
 cycles. The chains keep the members that the stitch by location gave them, and their order follows the
 clock tree, which is why a chain's stages are not in order of place.
 
@@ -496,11 +497,11 @@ session setup, with one corner loaded, checks that every late table gives back t
 finds, and moves each clock-to-output table by the difference between the earliest path and the
 latest one. The top's own on-chip variation derates then apply to both views as to any cell.
 
-The table gives the clock-to-output delays of run P16 in ps, from the edge at our clock port to the
+The table gives the clock-to-output delays of run P21 in ps, from the edge at our clock port to the
 output with 5 fF on it: the latest bit of each group as the late view holds it and the earliest bit as
-the early view holds it. ``make liberty-check`` found both views within 0.3 ps of the block at every
+the early view holds it. ``make liberty-check`` found both views within 0.4 ps of the block at every
 corner, and it fails when the late view is read for hold in place of the early one
-(``make liberty-check-late-as-early``), by 4.3 ps at least (``irq`` at FF).
+(``make liberty-check-late-as-early``), by 4.1 ps at least (``irq`` at FF).
 
 .. list-table::
    :header-rows: 1
@@ -515,92 +516,92 @@ corner, and it fails when the late view is read for hold in place of the early o
      - FF early
    * - ``m_video_tdata``
      - ``core_clk``
-     - 674.1
-     - 450.9
-     - 475.5
-     - 334.4
-     - 361.6
-     - 266.9
+     - 727.5
+     - 464.8
+     - 518.9
+     - 343.3
+     - 399.0
+     - 273.9
    * - ``m_video_tvalid``
      - ``core_clk``
-     - 759.0
-     - 588.1
-     - 577.2
-     - 434.3
-     - 473.7
-     - 343.7
+     - 719.4
+     - 583.6
+     - 544.7
+     - 430.2
+     - 446.9
+     - 341.0
    * - ``m_video_tuser``
      - ``core_clk``
-     - 528.1
-     - 500.4
-     - 386.8
-     - 372.9
-     - 308.9
-     - 297.2
+     - 562.0
+     - 536.5
+     - 417.8
+     - 404.8
+     - 337.9
+     - 326.2
    * - ``m_video_tlast``
      - ``core_clk``
-     - 521.3
-     - 494.0
-     - 380.9
-     - 366.2
-     - 302.9
-     - 291.7
+     - 534.9
+     - 508.9
+     - 395.5
+     - 381.3
+     - 318.3
+     - 307.2
    * - ``s_video_tready``
      - ``core_clk``
-     - 772.1
-     - 495.3
-     - 572.1
-     - 363.1
-     - 460.4
-     - 288.5
+     - 707.4
+     - 456.1
+     - 532.7
+     - 335.0
+     - 438.4
+     - 267.4
    * - ``s_gfx_tready``
      - ``core_clk``
-     - 663.3
-     - 567.6
-     - 512.8
-     - 424.6
-     - 427.4
-     - 343.3
+     - 635.4
+     - 560.4
+     - 489.4
+     - 421.1
+     - 406.9
+     - 340.3
    * - ``ahb_hrdata``
      - ``fabric_clk``
-     - 199.6
-     - 151.8
-     - 138.6
-     - 109.3
-     - 104.6
-     - 84.0
+     - 201.3
+     - 152.7
+     - 139.9
+     - 110.0
+     - 106.0
+     - 84.8
    * - ``ahb_hreadyout``
      - ``fabric_clk``
-     - 179.6
-     - 164.3
-     - 127.9
-     - 118.2
-     - 99.1
-     - 92.0
+     - 181.1
+     - 165.5
+     - 129.3
+     - 119.4
+     - 100.5
+     - 93.3
    * - ``ahb_hresp``
      - ``fabric_clk``
-     - 196.8
-     - 179.8
-     - 136.8
-     - 127.7
-     - 103.6
-     - 97.7
+     - 192.5
+     - 175.1
+     - 134.5
+     - 125.3
+     - 102.7
+     - 96.5
    * - ``irq``
      - ``fabric_clk``
-     - 164.4
-     - 152.8
-     - 116.3
-     - 110.0
-     - 89.7
-     - 84.7
+     - 164.7
+     - 153.2
+     - 116.5
+     - 110.3
+     - 89.8
+     - 84.9
    * - ``scan_out``
      - ``core_clk`` and ``fabric_clk``
-     - 638.1
-     - 158.0
-     - 465.3
-     - 113.2
-     - 366.4
-     - 87.6
+     - 570.9
+     - 157.9
+     - 424.2
+     - 112.8
+     - 339.8
+     - 87.0
 
 ``s_video_tready`` and ``m_video_tvalid`` spread the most. At SS their latest paths start at the core
 reset synchronizer (``u_core_reset_sync``), and their earliest at ``u_frame_seq/ready_q`` and at the
@@ -617,11 +618,11 @@ What was not checked
   carry the same typical SRAM timing at every corner.
 * The static drop was found at the typical corner with each M9 strap fed over its length. Dynamic drop
   and current density were not judged.
-* The kit has no antenna rules, so antennas were not checked. The kit's DRC deck reports 41,910
-  markers of the kinds that stock blocks also have, and none of another kind (run P16), on its
+* The kit has no antenna rules, so antennas were not checked. The kit's DRC deck reports 42,325
+  markers of the kinds that stock blocks also have, and none of another kind (run P21), on its
   sample of 82 of the die's 408 windows. Four further draws of 82 windows (``--seed`` 2 to 5), run on
-  the layout of run P15, which P16 repeats, each found no judged marker; the draws may overlap, and
-  how many windows they covered together was not counted.
+  the layout of release 1.0 (run P15), not on run P21's, each found no judged marker; the draws may
+  overlap, and how many windows they covered together was not counted.
 * The early views come from our own script, not from the timer's model writer. Their clock-to-output
   tables are the late view's, moved by the block's early-late difference at the pin's own load, so
   the slope over load and the output transitions are those of the latest path. They were compared with
@@ -633,7 +634,7 @@ What was not checked
   one instance links against them, the notch is free of obstructions and pins, every pin lies on an
   edge, and the top times at SS, TT and FF. The SDC views were read only with the block's own netlist
   and SPEF (``make views-top-check``). There each corner and mode gave the worst slacks of
-  ``constraints/`` to within 0.9 ps, which is how far the early or late arrivals of the two files'
+  ``constraints/`` to within 0.3 ps, which is how far the early or late arrivals of the two files'
   reference pins lie apart. Three input bits reach no timing check in the views, since
   the ``func`` SDC holds them or leaves them unread: ``ahb_htrans[0]``, ``scan_en`` and ``scan_mode``.
   The block has not been placed or timed inside the SoC's own top level.

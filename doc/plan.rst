@@ -328,7 +328,7 @@ flop in every slice, would drive a net across the whole file. The clock tree sta
 each gate by location, so that no copy drives registers more than 30 um apart.
 
 ``make curve-file-report`` gives the file's figures on the final layout with extracted parasitics at
-the slow corner (run P16, the signed-off layout):
+the slow corner (run P21, the signed-off layout):
 
 .. list-table::
    :header-rows: 1
@@ -336,13 +336,13 @@ the slow corner (run P16, the signed-off layout):
    * - Figure
      - Value
    * - cells, its clock gates and their copies included
-     - 12,939 (2136 registers, 470 clock gates, 397 of them copies)
+     - 13,012 (2136 registers, 470 clock gates, 397 of them copies)
    * - area
-     - 2075.4 um2
+     - 2080.9 um2
    * - SLVT
-     - 2261 cells (17.5%), 258.4 um2 (12.5% of the area)
+     - 2258 cells (17.4%), 258.1 um2 (12.4% of the area)
    * - worst read path, from the registered segment address to the registered base and slope
-     - +15.8 ps at SS, from ``u_video_path/g_component[0].u_pq_segment/index_q[5]$_SDFF_PN1_/QN`` to ``u_curve_file/g_slice[13].g_port[3].read_q$_DFF_P_/D``
+     - +25.4 ps at SS, from ``u_video_path/g_component[0].u_pq_segment/index_q[0]$_SDFF_PN1_/QN`` to ``u_curve_file/g_slice[16].g_port[3].read_q$_DFF_P_/D``
 
 The placed trial of run P2 gave 1,930.6 um2 and +70.7 ps with placement estimates and ideal clocks.
 
@@ -789,7 +789,7 @@ which lists for each exception the endpoints that its paths end on, by cell pin 
 fails on one that reaches nothing. For case analysis it counts the endpoints in the held port's
 fan-out. The setup bound and the hold false path of each pair reach the same endpoints and share a row.
 
-.. list-table:: Reach of the exceptions (runs P16 and P18, one layout)
+.. list-table:: Reach of the exceptions (runs P16 and P18, one layout, and run P21)
    :header-rows: 1
 
    * - Mode

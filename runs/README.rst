@@ -8,8 +8,8 @@ with ideal clocks up to P4, with the built trees from P5 (marked GR where global
 are meant), and as sign-off read it from extracted parasitics where the row says so. Overflow is
 global-routing overflow. DRC is the router's markers and sign-off's deck.
 ``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with. They were
-written by run P15 (``--record``), and the exceptions' figures again on run P16's layout after the
-``shift`` constraints changed (``--only exceptions,record --record``).
+written by run P21 (``--record``) for release 1.1, since the spares and the hold margin moved the
+cell area by 2.3%.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,13 @@ written by run P15 (``--record``), and the exceptions' figures again on run P16'
      - 0 router markers
      - not reported
      - ``p19_spare_trial.rst``
+   * - P21
+     - ``fcb8c56``, clean clone, ``build/`` empty; views, record and ``make signoff`` at ``f58376a``
+     - ``make gds`` in 1 h 33.0 min, ``make views``, ``signoff run --record``, then ``make signoff``: SIGNOFF PASS, the project's checks pass; ``signoff run --release``: SIGNOFF PASS
+     - +12.7 (sign-off)
+     - 0 (sign-off)
+     - +23.1 SS, +18.6 TT, +10.8 FF (sign-off)
+     - none
+     - 0 router markers, 0 judged DRC markers
+     - 11,683
+     - ``p21_release_1_1.rst``

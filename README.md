@@ -7,90 +7,102 @@ the two in 20-bit linear light and re-encodes the result to PQ for the display e
 cycle with a fixed latency of 13 cycles. Control is AHB-Lite on a 400 MHz fabric clock. The outline is an
 L around the encoder's hard macro, with four line buffer SRAMs and one statistics SRAM.
 
-![Routed block (run P16)](doc/images/jialing_hoc_routed.png)
+![Routed block (run P21)](doc/images/jialing_hoc_routed.png)
 
-The routed block of run P16, whose layout run P18 repeated byte for byte: line buffer SRAMs in the southwest corner, the
-statistics SRAM upright at the north edge, the encoder's notch at the northeast, and the curve file's
-read buses crossing the hub south of the notch. The placed trial of run P3 is in
-`doc/images/jialing_hoc_placed.png`.
+The routed block of run P21, release 1.1: line buffer SRAMs in the southwest corner, the statistics
+SRAM upright at the north edge, the encoder's notch at the northeast, and the curve file's read buses
+crossing the hub south of the notch. The spare islands are drawn green, and show best in
+`doc/images/jialing_hoc_spares.png`, the same layout without its wires. The placed trial of run P3 is
+in `doc/images/jialing_hoc_placed.png`.
 
-## Status: release 1.0.1
+## Status: release 1.1
 
-This is **release 1.0.1** of the block, and it is **signed off**, with nothing open. The figures below
-come from run P18: a clean clone of commit `876466b` with an empty `build/`, on which `make signoff`
-built the frozen RTL (`c42888a`) to the GDS and the hand-off views at eight threads in 1 h 57.7 min,
-ran `signoff run signoff/jialing_hoc.toml` (17.4 min) and then the project's checks (17.6 min):
-2 h 32.7 min in all. The run was stopped once by mistake during detailed routing and started again
-in the same clone, which kept the finished stages, and the clone was brought to `1b28c31` (a change
-of the SDC view stage only) before its views were written; `runs/p18_release_1_0_1.rst` has the
-details. Sign-off's verdict was **SIGNOFF PASS**: 30 checks passed,
-the `record` check against `runs/signoff.csv` among them, and `frozen`, `antenna`, `levels` and
-`faults` were not applicable; `signoff/pending` is empty. The project's checks passed on the same
-layout: `SCAN PASS`, `XCHECK PASS`, `check_layout: PASS`, `check_liberty_views: PASS`,
-`CHECK_VIEWS_TOP: PASS`, `CHECK_VIEWS_SDC: PASS`, the curve file report and the exception report.
-Then `signoff run signoff/jialing_hoc.toml --release` on P18's build, with the checkout at
-`1b28c31`, gave **SIGNOFF PASS** (30 checks passed, 16.4 min), and again at `6365ce9`, the README and
-run records of this release, on the same build (SIGNOFF PASS, 30 checks passed). The layout is the
-one of release 1.0 (run P16): every stage database through the threshold-voltage ECO, and the final
-DEF and netlist, are the same files byte for byte.
+This is **release 1.1** of the block. It adds spare-cell islands for metal-only fixes after tape-out
+and leaves 10 ps of hold slack for timing inside the SoC's top level. The RTL is the frozen one of
+`c42888a`, and the outline, pins and pin order are those of release 1.0.1. The figures below come
+from run P21: a clean clone of commit `fcb8c56` with an empty `build/`, on which `make gds` and then
+`make views` built the layout and the hand-off views at eight threads (1 h 33.0 min to the GDS, then 14.3 min for the views). The views were
+committed from that build (`c207a36`), and `signoff run --record` on it renewed
+`runs/signoff.csv` (`f58376a`), since the cell area had moved by more than the `record` check's
+2%. The clone was then brought to `f58376a`, which changes no stage's input, and `make signoff`
+on the same build kept every stage and gave **SIGNOFF PASS** (30 checks passed, `record` among them, and `frozen`, `antenna`, `levels` and `faults` were not applicable; 33.0 min with the checks) with the project's
+checks passing: `SCAN PASS`, `XCHECK PASS`, `check_layout: PASS`, `SPARES PASS`, `check_liberty_views: PASS`, `CHECK_VIEWS_TOP: PASS`, `CHECK_VIEWS_SDC: PASS`, the curve file report and the exception report. `signoff run signoff/jialing_hoc.toml --release` on that build then gave
+**SIGNOFF PASS** (30 checks passed, nothing open, 16.2 min). `signoff/pending` is empty. `runs/p21_release_1_1.rst` has the
+details.
 
-### Changes since release 1.0
+### Releases
 
-- **Hand-off SDCs that stand alone.** The SDC views were copies of `constraints/` and sourced
-  sign-off's helper for the port budgets, which a top-level timer does not have. `make views` now
-  writes each mode's SDC from the final layout with the timer's `write_sdc` after the constraints are
-  read: clocks, uncertainty, derates, case analysis, drive and load, port delays as numbers against a
-  fixed register clock pin within 0.1 ps of the mean arrival at SS, TT and FF, and every exception with
-  its reason. The stage fails on anything it loses. `make views-top-check` times the block's netlist
-  view with each SDC view in a session that cannot source anything, and gets the slacks of
-  `constraints/` within 0.1 ps on register paths and 2 ps on ports. It fails on the SDC views of 1.0.
-- **Early clock-to-output views.** `write_timing_model` writes the latest clock-to-output delay only,
-  which a top would also read for hold. Each corner now has an early Liberty view beside the late
-  one, written by the project's own script from the late view and the block's earliest paths.
-  `make liberty-check` holds it to the block within 2 ps or 1%, and it fails when the late view
-  stands in for the early one (by 4.3 to 274 ps). The integration notes say which view serves setup
-  and which hold.
-- **Exceptions' reach.** `make exception-reach` counts the endpoints under each exception. In `shift`,
-  the crossing bounds were given between the clocks, and the scan enable was given against both
-  trees, so the bounds also covered 12,064 scan-enable pins. The bounds now end on the registers their
-  reason names (44 and 34), and the scan enable is given against the core domain's reference only.
-  Endpoints under an exception fell from 24,450 to 322 in sign-off's count. The reset bounds reach one
-  synchronizer stage each. The block plan gives the count for every exception.
-- **Flow cleanups.** The clock-net test of a cell and the two-corner SPEF read are single procedures
-  in `common.tcl`, and the ECO stage's own swap of enable-path cells is gone, since the
-  threshold-voltage stage after it settles those paths. The layout did not change.
+Each release is rebuilt by `make signoff` from its commit with an empty `build/`. For release 1.1,
+the commits after `f58376a` change documents only.
 
-| Target | Required | Measured (run P18) | Source |
+| Release | Commit | Layout run | What it brought |
 |---|---|---|---|
-| core clock, setup with 5% OCV | 889 ps, slack >= 0 | +15.5 ps at SS, +128.1 ps at TT, +174.0 ps at FF (func) | sign-off `slack` |
-| hold at SS, TT and FF, both modes | slack >= 0 | +23.4 ps SS, +13.2 ps TT, +5.1 ps FF, in func and shift | sign-off `slack` |
-| fabric clock and scan shift | 2.5 ns and 10 ns, slack >= 0 | met; shift setup +5.08 ns at SS | sign-off `slack` |
+| 1.0 | `53fbb35` | P16, clean clone of `a7bd15c` | the first signed-off layout of the frozen RTL |
+| 1.0.1 | `985a2ad` | P18, clean clone of `876466b` (the layout of 1.0, byte for byte) | hand-off SDCs that stand alone, early Liberty views, exceptions that reach no further than their reasons |
+| 1.1 | `f58376a` | P21, clean clone of `fcb8c56` | spare-cell islands, 10 ps of hold slack at every corner |
+
+### Changes since release 1.0.1
+
+- **Spare-cell islands.** A fix after tape-out needed a base-layer respin, because the block had no
+  spares. The spare stage (`flow/scripts/spares.tcl`) now runs right after global placement, so that
+  detailed placement, the trees, every repair and the router see the spares. It puts 34 islands over
+  the L, weighted by logic: 66 units of a mix of inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2,
+  XNOR2, AOI21, OAI21, AO22, AOI22 and scan flops, 1,388 cells and 167.5 um2 in all (1.43% of the
+  routed cell area), each island with its own tie cells. Every input is tied, every output is open,
+  and the flops hang on their domain's tree (one island at the register bridge on `fabric_clk`) and on
+  no chain. The gates and tie cells are `dont_touch`, and the spares are placed `FIRM`, so each island
+  stays in one piece. The block plan gives the mix, the sizes and why (section *Spare cells*).
+  `make spare-check`, in `make signoff`, holds the final layout to the spare stage's plan and fails
+  on a missing or resized spare, an input not tied, an output connected, a flop off its tree or on a
+  chain, or an island short of a class (`make spare-check-broken` shows it failing on six faults).
+  Every cell outside the SRAM channels has a spare of each class within 28.6 um (26.6 to
+  28.6 um by class). `make views` writes the spare map `views/jialing_hoc.spares.csv`.
+- **Hold margin for the top level.** Timing inside a top level has read hold inside a block 4 to 6 ps
+  worse than the block alone, and release 1.0.1 met hold at FF by +5.1 ps. Hold is now repaired with
+  12 ps of margin after the trees, at global route and in the ECO, on top of the 8 ps clock
+  uncertainty. Sign-off reads +23.1, +18.6 and +10.8 ps at SS, TT and FF in both modes, and
+  setup at SS stays met (+12.7 ps). The tree stage first had 18 ps, which took 8,005 hold buffers
+  there against 2,018 at 12 ps (trial run P19, `runs/p19_spare_trial.rst`).
+- **Tree stage.** With the spares in, two clock gate copies fell on one point, and the tree builder
+  left one of them unclocked (run P19). Each gate now takes a point of its own, and the stage fails on
+  any clock pin without a net.
+- **Checks.** The scan simulation counts the spare flops apart and fails on a scan flop off the chains
+  or a spare flop on one (`make scan-sim-spare-on-chain`). The floorplan check counts spare flops
+  apart from the scan flops, and the curve file report skips repeaters with open outputs.
+
+| Target | Required | Measured (run P21) | Source |
+|---|---|---|---|
+| core clock, setup with 5% OCV | 889 ps, slack >= 0 | +12.7 ps at SS, +141.0 ps at TT, +205.8 ps at FF (func) | sign-off `slack` |
+| hold at SS, TT and FF, both modes | slack >= 0, and 10 ps for timing inside the top level | +23.1 ps SS, +18.6 ps TT, +10.8 ps FF, in func and shift | sign-off `slack` |
+| fabric clock and scan shift | 2.5 ns and 10 ns, slack >= 0 | met; shift setup +5.07 ns at SS | sign-off `slack` |
 | throughput | >= 1,000 pixels per kcycle | 1000 | bench `workload` |
 | latency, input to output | <= 16 cycles | 13 | bench `workload` |
-| cells | about 48,000 (estimate) | 75,596 at synthesis, 76,535 placed with trees, scan and repair | sign-off `size`, `placement` |
+| cells | about 48,000 (estimate) | 75,596 at synthesis, 79,228 placed with trees, scan, repair and 1,388 spare cells | sign-off `size`, `make layout-check` |
 | outline | die at most 39,240 um2 | 234.36 x 167.4 um, 39,232 um2 | sign-off `goals` |
-| SLVT share | <= 35% | 24.2% of 76,535 cells | `make layout-check` |
-| starting utilization | 53% over the L | 52.8% at the floorplan, 56.6% routed | floorplan stage, `make layout-check` |
-| curve file (register file) | report area and read slack | 2075.4 um2 in 12,939 cells (2136 registers, 470 clock gates, 397 of them copies), 12.5% of the area SLVT; worst read path +15.8 ps at SS | `make curve-file-report` |
+| SLVT share | <= 35% | 23.4% of 79,228 cells | `make layout-check` |
+| starting utilization | 53% over the L | 52.8% at the floorplan, 57.5% routed | floorplan stage, `make layout-check` |
+| spare cells | about 1.5% of the cell area, every class within 30 um of every cell | 34 islands, 1,388 cells, 167.5 um2 (1.43% of 11,683 um2); each class within 26.6 to 28.6 um of every cell outside the SRAM channels, and within 79.4 um of the channels' cells | `make spare-check` |
+| curve file (register file) | report area and read slack | 2080.9 um2 in 13,012 cells (2136 registers, 470 clock gates, 397 of them copies), 12.4% of the area SLVT; worst read path +25.4 ps at SS | `make curve-file-report` |
 | bench | every run passes | 16 of 16 on RTL; 24 of 24 gate-level on both netlists | sign-off `bench`, `gatesim` |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | coverage | 90% lines and branches | 97.2% lines, 97.3% branches, one exclusion with its reason | sign-off `coverage` |
 | static IR drop | <= 3% per rail | 1.27% on VDD and 1.29% on VSS (9.0 mV at most), fed at the M9 pins, 3 mW per SRAM | sign-off `ir` |
 | signal layers | M1 to M7, M8 and M9 for supplies | no signal wire above M7 | sign-off `routing` |
-| DRC, LVS | clean | 0 router markers; the kit's deck finds no marker outside the rules that stock blocks break (41,910 such markers); LVS traces every pin | sign-off `routing`, `drc`, `lvs` |
+| DRC, LVS | clean | 0 router markers; the kit's deck finds no marker outside the rules that stock blocks break (42,325 such markers); LVS traces every pin | sign-off `routing`, `drc`, `lvs` |
 | antennas | clean | not applicable: the kit has no antenna rules | sign-off `antenna` |
-| clock trees | skew <= 10% of the period, insertion <= 500 ps at SS | core_clk skew 64.5 ps SS, 46.7 ps TT, 38.9 ps FF; insertion 376.8 ps at SS (mean 344.6 ps); fabric_clk skew 3.6 ps | `make layout-check` |
-| clock-pin slew of registers | <= 60 ps at TT | 44.4 ps | sign-off `clocks` |
-| scan | eight chains, no chain across domains | 8 chains, 10,840 stages, shift passes on the final layout | `make scan-sim-final` |
+| clock trees | skew <= 10% of the period, insertion <= 500 ps at SS | core_clk skew 76.8 ps SS, 60.7 ps TT, 52.9 ps FF; insertion 376.7 ps at SS (mean 342.1 ps); fabric_clk skew 2.8 ps | `make layout-check` |
+| clock-pin slew of registers | <= 60 ps at TT | 43.6 ps | sign-off `clocks` |
+| scan | eight chains, no chain across domains | 8 chains, 10,840 stages, shift passes on the final layout; the 132 spare flops are on no chain | `make scan-sim-final` |
 | control outputs after reset | never unknown | 6 of 6 known from the third edge after reset | `make xcheck` |
-| hand-off views | committed views equal the rebuilt ones; they agree with the block and stand alone | 10 of 10 views equal (sign-off `rebuilt`); late and early Liberty views within 0.3 ps of the block at SS, TT and FF; the SDC views, read with nothing sourced, give the block's slacks within 0.89 ps | sign-off `rebuilt`, `make liberty-check`, `make views-top-check` |
+| hand-off views | committed views equal the rebuilt ones; they agree with the block and stand alone | 11 of 11 views equal (sign-off `rebuilt`); late and early Liberty views within 0.4 ps of the block at SS, TT and FF; the SDC views, read with nothing sourced, give the block's slacks within 0.3 ps | sign-off `rebuilt`, `make liberty-check`, `make views-top-check` |
 | exceptions | each with its reason, no wider than it | 17 in both modes; 81 of 23,604 endpoints under one in func, 80 of 35,667 in shift | sign-off `exceptions`, `make exception-reach` |
-| power | report | 60.2 mW on the workload at 889 ps (clock 7.3 mW, leakage 0.94 mW, SRAMs 30.8 mW as stated) | sign-off `power` |
+| power | report | 60.7 mW on the workload at 889 ps (clock 7.6 mW, leakage 0.94 mW, SRAMs 30.8 mW as stated) | sign-off `power` |
 
 The cell count is above the plan's estimate of 48,000, with the sizing parameter `CURVE_ENTRIES` at
 40, the smallest count that holds the three standard curves (32 cannot, see the block plan). The
 synthesis at 48 entries gave 79,575 cells. The larger units are the BT.709-to-BT.2020 matrix, the
 curve file and the graphics gain and blend. The design is neither padded nor cut to meet the estimate.
+The placed count includes the 1,388 spare cells, which the spare row gives apart.
 
 The block is one flat level, so flat timing across a hierarchy does not apply to it, and sign-off's
 `levels` check reads not applicable.
@@ -117,20 +129,34 @@ the ECO's own routes and gives the logic cells of every path within 10 ps at SS 
 which has the same footprint and pins, so no wire changes. In run P15 it swapped 22 cells and took
 setup at SS from -6.8 to +15.5 ps, with hold unchanged (`runs/p15_eco_vt.rst`).
 
-| Figure | Run P9 (RTL of `53f84c6`) | Runs P16 and P18 |
+| Figure | Release 1.0.1 (run P18) | Release 1.1 (run P21) |
 |---|---|---|
-| hold buffers at the tree stage, global route, ECO | 9,150, 250, 394 | 1,208, 17, 88 |
-| tree cells added at the tree stage | 2,594 | 1,422 |
-| placed cells, cell area | 85,779, 12,262 um2 | 76,535, 11,415 um2 |
-| core_clk skew at SS, TT, FF | 104.4, 93.3, 88.4 ps | 64.5, 46.7, 38.9 ps |
-| core_clk insertion at SS (latest register) | 496.6 ps | 376.8 ps |
-| power on the workload | 66.0 mW | 60.2 mW |
+| cells placed, cell area | 76,535, 11,415 um2 | 79,228, 11,683 um2 (1,388 spare cells, 167.5 um2) |
+| utilization at the floorplan, routed | 52.8%, 56.6% | 52.8%, 57.5% |
+| setup at SS, TT, FF | +15.5, +128.1, +174.0 ps | +12.7, +141.0, +205.8 ps |
+| hold at SS, TT, FF (both modes) | +23.4, +13.2, +5.1 ps | +23.1, +18.6, +10.8 ps |
+| hold buffers inserted at the tree stage, global route, ECO | 1,208, 17, 88 | 2,018, 264, 309 |
+| hold buffers in the final layout | 656 | 1,714 |
+| core_clk skew at SS, TT, FF | 64.5, 46.7, 38.9 ps | 76.8, 60.7, 52.9 ps |
+| core_clk insertion at SS, latest and mean | 376.8, 344.6 ps | 376.7, 342.1 ps |
+| power on the workload | 60.2 mW | 60.7 mW |
+| SLVT share | 24.2% | 23.4% |
+| curve file area, read slack | 2075.4 um2, +15.8 ps | 2080.9 um2, +25.4 ps |
 
 Open items and what was not checked (nothing is open in `signoff/pending`):
 
-- Hold is met with little to spare: +5.1 ps at FF, on a register-to-register path of the bypass delay
-  line. Timing the block flat inside a top level may read it smaller; that was not done here, and the
-  integration notes ask the top to check it.
+- Hold keeps 10 ps for the top level at every corner, but only just at FF: the worst path (+10.8 ps)
+  ends on a data input of the statistics SRAM, whose timing views are typical only, so that figure is
+  an estimate like every SRAM path's. The 4 to 6 ps that a top level may take are a figure from other
+  blocks; this block has still not been timed flat inside a top level.
+- The core clock tree's skew rose from 64.5 to 76.8 ps at SS, within its 88.9 ps limit. The tree
+  now also clocks the 128 spare flops on `core_clk`, but the cause of the rise was not traced.
+  Sign-off's port skew of the core clock at SS is 39.0 ps against its limit of 44.5 ps.
+- The cells in the SRAM channels lie up to 79.4 um from the nearest spare (the farthest is the clock
+  buffer of line buffer bank 0), since no island may sit in a channel. Two islands at the notch's edge
+  carry one unit, the rest two, so the islands' spread follows the logic more than their size does.
+- A spare flop is an `SDFHx1` with its scan pins tied. It is on no chain, so the scan test does not
+  reach it; a fix that uses one leaves it out of the chains.
 - The SRAMs have typical views only, so paths through them, their power and the IR drop are
   estimates, as sign-off notes.
 - The early Liberty views come from the project's own script, not from the timer's model writer. Their
@@ -139,23 +165,21 @@ Open items and what was not checked (nothing is open in `signoff/pending`):
   compared with the block at 5 fF only. The Liberty views cover the `func` mode only.
 - The SDC views name a register clock pin inside the block as the reference of every port delay, so
   only a timer with the block's netlist can read them. A top that uses the Liberty views takes the
-  port budgets from the integration notes. Exception reasons that point back to an earlier comment
-  ("as above") carry that comment with them, since `write_sdc` orders the commands its own way.
-- The views were read into a top level of one instance only (`make views-abstract-check`, in CI):
-  pins, link, notch, edges and top-level timing agree. Three input bits reach no timing check in the
-  functional views (`ahb_htrans[0]`, unread; `scan_en` and `scan_mode`, held at 0). The SDC views
-  were timed on the block's own netlist and SPEF (`make views-top-check`, in `make signoff`). The block
-  has not been placed or timed in the SoC's own top level. The LEF abstract's `SIZE` is the bounding
-  rectangle of the L, since the kit has no overlap layer; the notch is left free of obstructions.
+  port budgets from the integration notes.
+- The views were read into a top level of one instance only (`make views-abstract-check`, in CI). The
+  block has not been placed or timed in the SoC's own top level. The LEF abstract's `SIZE` is the
+  bounding rectangle of the L, since the kit has no overlap layer; the notch is left free of
+  obstructions.
+- The hand-off SDC's reference pin for `fabric_clk` is a spare flop's clock pin
+  (`spare_i27_flop_1/CLK`), since the view stage takes the register nearest the mean arrival and
+  counts the spare flops among the registers. The pin stays on the fabric tree whatever a fix does
+  with that flop, but a fix that moves the pin to another net must write the SDC views again.
 - In `shift`, the fabric domain's 93 flops take the scan enable against the core domain's reference,
-  across the two clock trees. That assumes the tester drives both clock ports from one edge, as the
-  block plan says for this mode.
-- Sign-off's DRC deck runs on a sample of 82 of the die's 408 windows. Other draws (`--seed` 2 to 5)
-  were run on P15's layout, and each found no judged marker; the draws may overlap, and how many
-  windows they covered together was not counted.
+  across the two clock trees. That assumes the tester drives both clock ports from one edge.
+- Sign-off's DRC deck runs on a sample of 82 of the die's 408 windows.
 - Sign-off's `rtl` check is not a full proof: 6 of 33,264 compare points (sums of the matrix's second
   adder tree) rest on 20,000 random cycles.
-- The cell count is 57% above the estimate (see above).
+- The cell count at synthesis is 57% above the estimate (see above).
 
 ## Hand-off views
 
