@@ -27,7 +27,9 @@ committed from that build (`c207a36`), and `signoff run --record` on it renewed
 2%. The clone was then brought to `f58376a`, which changes no stage's input, and `make signoff`
 on the same build kept every stage and gave **SIGNOFF PASS** (30 checks passed, `record` among them, and `frozen`, `antenna`, `levels` and `faults` were not applicable; 33.0 min with the checks) with the project's
 checks passing: `SCAN PASS`, `XCHECK PASS`, `check_layout: PASS`, `SPARES PASS`, `check_liberty_views: PASS`, `CHECK_VIEWS_TOP: PASS`, `CHECK_VIEWS_SDC: PASS`, the curve file report and the exception report. `signoff run signoff/jialing_hoc.toml --release` on that build then gave
-**SIGNOFF PASS** (30 checks passed, nothing open, 16.2 min). `signoff/pending` is empty. `runs/p21_release_1_1.rst` has the
+**SIGNOFF PASS** (30 checks passed, nothing open, 16.2 min), and again at `034350d`, the README and
+run records of this release, on the same build (SIGNOFF PASS, 30 checks passed). `signoff/pending`
+is empty. `runs/p21_release_1_1.rst` has the
 details.
 
 ### Releases
@@ -247,8 +249,8 @@ the scripts use and checks that the tools are present.
 | `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
 | `make signoff` | everything to the GDS and the views, then the whole `signoff run`, then `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
-`make ci` passed in 28.4 minutes on a clean clone of commit `6365ce9`, run as `.ci/run` with an empty
-environment and `HOME`, beside a sign-off run (26 minutes alone at `37ecba3`). `make signoff` fails while any of its checks misses, including a miss that
+`make ci` passed in 28.1 minutes on a clean clone of commit `f58376a`, run as `.ci/run` with an empty
+environment and `HOME`, at low priority beside sign-off runs of release 1.1. `make signoff` fails while any of its checks misses, including a miss that
 `signoff/pending` lists. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
 results repeat exactly at that count.
 
