@@ -9,7 +9,9 @@ report's fix; no stage reads them) before ``make views``. The views were committ
 (``c207a36``), and ``signoff run --record`` on it gave SIGNOFF PASS with ``record`` not applicable
 while it wrote ``runs/signoff.csv`` (``f58376a``). The clone was brought to ``f58376a``, and ``make
 signoff`` on the same build kept all stages, ran sign-off and then the project's checks. ``signoff run
---release`` ran on the same build last.
+--release`` ran on the same build, and again at ``034350d`` (the README and run records of the
+release): SIGNOFF PASS both times, 30 checks. ``.ci/run`` with an empty environment on a clean clone
+of ``f58376a`` passed in 28.1 min.
 
 .. list-table::
    :header-rows: 1
