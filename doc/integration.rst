@@ -402,6 +402,23 @@ get ERROR. A fabric reset alone returns the AHB-Lite slave to idle, and the core
 outcome of each access around a reset is given in *Jialing-HOC interface specification*, section
 Resets.
 
+Software and release 1.2
+========================
+
+Release 1.2 adds ``STATUS.FRAME_START`` (bit 5) and its enable, ``IRQ_ENABLE`` bit 5, as a metal-only
+change to the layout of release 1.1. The bit is set at every normal start of frame, once the frame's
+active settings and gain are loaded, so the display driver can time-stamp the frame. It is set in
+``BYPASS`` too and whatever ``IRQ_ENABLE`` holds, like the other status bits, and cleared by writing 1.
+Release 1.1 has neither bit. Software written for release 1.1 sees two differences:
+
+* ``STATUS`` reads bit 5 set from the first start of frame on, for example 0x21 where release 1.1
+  reads 0x01.
+* A driver that writes all ones to ``IRQ_ENABLE`` but clears only bits 4:0 of ``STATUS`` has ``irq``
+  held high from the first start of frame. It must write 0x1F to ``IRQ_ENABLE``, or clear bit 5 too.
+
+``ID`` is the same in both releases. Software tells them apart by writing 1 to ``IRQ_ENABLE`` bit 5 and
+reading it back: release 1.2 reads 1 and release 1.1 reads 0. It then writes the enables it wants.
+
 Scan
 ====
 

@@ -1,6 +1,6 @@
-==================================
+===================================
 Jialing-HOC interface specification
-==================================
+===================================
 
 This document says what is seen at the ports and registers of ``jialing_hoc``, fully enough to verify
 the block from outside. The function of each pixel, the register map and the frame sequence are in
@@ -171,7 +171,24 @@ the first cycle and with ``ahb_hreadyout`` 1 in the second. ``ahb_hrdata`` is va
 read ends with ``ahb_hreadyout`` 1 and OKAY.
 
 ``irq`` is a register in the fabric domain. It is 1 while any ``STATUS`` bit enabled in ``IRQ_ENABLE`` is
-set, two to four ``fabric_clk`` cycles after the change in the core.
+set, two to four ``fabric_clk`` cycles after the change in the core. In release 1.2 that covers bits 5:0,
+and in release 1.1 bits 4:0.
+
+Start of frame
+--------------
+
+Release 1.2 adds ``STATUS.FRAME_START`` (bit 5) and its enable, ``IRQ_ENABLE`` bit 5. Release 1.1 has
+neither, and there both bits read 0 and ignore writes. The bit is set on the ``core_clk`` edge that ends
+the one-cycle ``BOUNDARY`` of every normal boundary, the edge that also sets ``COMMIT_APPLIED`` when a
+commit was pending, so it is set before the start-of-frame beat is taken. It is set in ``BYPASS`` too,
+whatever ``IRQ_ENABLE`` holds. An early start of frame does not set it. Writing 1 to ``STATUS`` bit 5
+clears it, and writing 0 leaves it. ``IRQ_ENABLE`` bit 5 is read and written like bits 4:0. Resets
+and ``scan_mode`` act on both bits as the table below gives.
+
+For example, with ``IRQ_ENABLE`` at 0x20 and the other bits of ``STATUS`` clear, a start-of-frame beat
+presented in ``WAIT`` sets the bit, and ``irq`` rises two to four ``fabric_clk`` cycles later. A write
+of 0x20 to ``STATUS`` clears the bit, and ``irq`` falls in the same way. A driver that clears ``STATUS``
+with 0x1F leaves the bit set.
 
 Where requests meet
 ===================
@@ -201,6 +218,23 @@ Where requests meet
      - Applied at the next normal boundary. An early start of frame leaves it pending.
    * - ``STATUS`` bit cleared in the cycle in which its event happens
      - The bit stays set.
+   * - ``STATUS.FRAME_START`` cleared by a write performed in the ``BOUNDARY`` cycle
+     - The bit stays set, and a later write of 1 clears it.
+   * - ``STATUS`` read performed in the ``BOUNDARY`` cycle
+     - The read returns ``STATUS`` as it was before the boundary: ``FRAME_START`` and
+       ``COMMIT_APPLIED`` read as they were, 0 if they were clear. A read performed after that cycle
+       returns them set.
+   * - Core reset that reaches the core in the cycle after ``BOUNDARY``, with ``FRAME_START`` enabled
+     - Both bits clear and the interrupt level is loaded with 0, so ``irq`` does not rise for that
+       boundary (and falls if another enabled bit had raised it).
+   * - Core reset with ``FRAME_START`` and ``IRQ_ENABLE`` bit 5 both set
+     - Both read 0 after the reset, and ``irq`` falls.
+   * - Fabric reset alone with ``FRAME_START`` or ``IRQ_ENABLE`` bit 5 set
+     - Both keep their values. ``irq`` is 0 during the fabric reset and follows ``STATUS`` and
+       ``IRQ_ENABLE`` again after it.
+   * - Boundary or ``IRQ_ENABLE`` write while ``scan_mode`` is 1
+     - ``FRAME_START`` and ``IRQ_ENABLE`` bit 5 stay 0, and they are still 0 when ``scan_mode``
+       returns to 0.
    * - ``UNDERFLOW_COUNT`` written in a cycle with an underflow
      - The count becomes 1.
    * - Any access while the core domain is in reset
@@ -234,8 +268,8 @@ statistics in progress, the pending gain and a pending commit are lost, and ever
 its reset value, so the block comes back in ``BYPASS`` waiting for a start of frame. The fabric domain
 goes on, and its accesses get ERROR until it sees the core out of reset.
 
-A fabric reset alone returns the AHB-Lite slave to idle. The core goes on composing video, and an
-access that the core was waiting to perform is dropped.
+A fabric reset alone returns the AHB-Lite slave to idle. The core goes on composing video, its
+registers keep their values, and an access that the core was waiting to perform is dropped.
 
 Both resets together return the whole block to its reset state. Each reset must last at least 20 ns
 (8 ``fabric_clk`` and 22.5 ``core_clk`` cycles) with both clocks running.

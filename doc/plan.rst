@@ -429,7 +429,8 @@ applies to the next frame. The frame sequence (``hoc_frame_seq``) runs in every 
    are copied to the active copies together, and the pending flag clears (``STATUS.COMMIT_APPLIED``).
    Without a pending commit the active settings stay as they are, even if the shadow registers have
    been written. The pending gain is loaded into the active gain at every normal boundary. The frame tag
-   toggles, and the statistics clear their region flags for the new frame.
+   toggles, and the statistics clear their region flags for the new frame. In release 1.2 every normal
+   boundary also sets ``STATUS.FRAME_START``, in ``BYPASS`` too and whatever ``IRQ_ENABLE`` holds.
 6. ``RELEASE``. Outside ``BYPASS`` the graphics path is released for the new frame: the reader discards
    line buffer words up to the next word marked with start of frame, and starts there at line 0,
    pixel 0. ``s_video_tready`` rises when the graphics queue is full, or 32 cycles after release if the
@@ -441,7 +442,9 @@ In the implementation ``s_video_tready`` rises in the cycle after the queue repo
 cycles after the start-of-frame beat is presented. A beat dropped in ``WAIT`` is taken within three
 cycles of being presented. The frame tag toggles on the edge that enters ``BOUNDARY`` and on the edge
 that takes an early start-of-frame beat. The queue is full 30 cycles after release when the graphics
-are waiting in the line buffer.
+are waiting in the line buffer. ``STATUS.COMMIT_APPLIED`` and ``STATUS.FRAME_START`` are set on the
+edge that ends ``BOUNDARY`` (the RTL's ``gain_load`` is high in that cycle), so they are set before the
+start-of-frame beat is taken.
 
 After a core reset the sequence is in ``WAIT`` with every register at its reset value, so ``BYPASS`` is
 set. Software leaves bypass by programming the curves and settings, clearing ``CONTROL.BYPASS`` and
@@ -454,8 +457,9 @@ A beat with ``s_video_tuser`` taken in ``RUN`` after the first beat of the frame
 is taken normally and keeps the normal latency. The block sets ``STATUS.EARLY_SOF``, restarts its line
 and pixel count at this beat, toggles the frame tag, restarts the statistics on the same bank, and
 skips the gain update, because the short frame never reaches ``DRAIN``. A pending commit stays pending for the next
-normal boundary. The graphics queue drops every entry of the old frame tag, returning its credits, and
-the reader skips to the next graphics start of frame, which it takes as line 0, pixel 0 of the new frame.
+normal boundary, and ``STATUS.FRAME_START`` is not set, since no boundary runs. The graphics queue
+drops every entry of the old frame tag, returning its credits, and the reader skips to the next
+graphics start of frame, which it takes as line 0, pixel 0 of the new frame.
 
 A frame with more than ``FRAME_HEIGHT`` lines ends at ``FRAME_HEIGHT`` lines, and its further beats are
 dropped in ``WAIT`` as described above.
@@ -514,12 +518,13 @@ writes. Offsets not listed read 0 and ignore writes.
      - ``STATUS``
      - RW1C
      - 0x0
-     - 0 ``FRAME_DONE``, 1 ``UNDERFLOW``, 2 ``EARLY_SOF``, 3 ``DROPPED``, 4 ``COMMIT_APPLIED``
+     - 0 ``FRAME_DONE``, 1 ``UNDERFLOW``, 2 ``EARLY_SOF``, 3 ``DROPPED``, 4 ``COMMIT_APPLIED``,
+       5 ``FRAME_START`` (release 1.2)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0x0
-     - the ``STATUS`` bits; ``irq`` is high while any enabled bit is set
+     - 5:0, one enable for each ``STATUS`` bit (bit 5 in release 1.2)
    * - 0x014
      - ``UNDERFLOW_COUNT``
      - RO, write clears
@@ -591,6 +596,17 @@ writes. Offsets not listed read 0 and ignore writes.
      - not reset
      - region ``r = 16 row + col`` at ``0x800 + 8 r``: word 0 has 31 covered, 27:24 sum bits 35:32,
        19:0 maximum; word 1 has sum bits 31:0. Reads return the bank of the frame finished last.
+
+A ``STATUS`` bit is set by its event whatever ``IRQ_ENABLE`` holds, and is cleared by writing 1 to it.
+A write that clears a bit in the cycle of its event leaves it set. ``irq`` is high while any of bits
+5:0 is set in both ``STATUS`` and ``IRQ_ENABLE``.
+
+Release 1.2 adds ``STATUS.FRAME_START`` and its enable, ``IRQ_ENABLE`` bit 5, as a metal-only change on
+the spare cells of release 1.1. In release 1.1 both bits read 0 and ignore writes, and ``irq`` follows
+bits 4:0 only. ``FRAME_START`` is set at every normal boundary, as the frame sequence describes, and
+tells software that the frame's active settings and gain are loaded. A core reset clears the bit and
+its enable, and a fabric reset alone leaves both as they are. Their two flops are on no scan chain, so
+both are held at 0 while ``scan_mode`` is 1.
 
 ``REGION_SIZE`` resets to ``REGION_W = 240`` and ``REGION_H = 270``. The matrix
 resets to BT.709-to-BT.2020 (ITU-R BT.2087, section 2) in 13 fraction bits:
