@@ -32,6 +32,7 @@ coverage:
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 # The committed vectors must be what the model makes of the committed scenarios.
 cases-check:
