@@ -1,0 +1,43 @@
+# Jialing-HOC release 1.2 sign-off configuration: the STATUS.FRAME_START change as a metal-only ECO on
+# the release 1.1 layout
+include = ["signoff/jialing_hoc.limits.toml", "signoff/jialing_hoc.common.toml"]
+design = "build/eco/src/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth/jialing_hoc.v"
+odb = "build/eco/final/jialing_hoc.odb"
+gds = "build/eco/final/jialing_hoc.gds"
+
+# The ECO starts from the release 1.1 final database and changes metal and vias only. Its new wires
+# use M2 to M5, landing on the M1 pins through V1, and the destroyed 1.1 wires of the joined nets reach
+# M5, so M1 to M5 and V1 to V4 change. Sign-off's layers list names the layers held unchanged: V5 and
+# everything above it.
+[frozen]
+start = "build/final/jialing_hoc.odb"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "metal-only change on the spare cells of release 1.1"
+
+# The ECO's own targets: no cell added, removed, resized or moved, and no net rerouted beyond the
+# patch's own: 28 nets whose pins change (16 new nets, 11 joined or cut nets of 1.1 and the island's
+# tie-low net), as the ECO stage counts them.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28
