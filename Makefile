@@ -138,19 +138,24 @@ spare-check-broken: final
 	done; \
 	echo "spare-check-broken: the check failed on the six faults, as it must"
 
-# From a clean checkout to the GDS and the hand-off views, then the whole sign-off, which compares the
-# committed views with the rebuilt ones, and the project's own checks and reports. Every check runs
+# From a clean checkout to the GDS and the hand-off views of release 1.1 and then of the release 1.2
+# ECO, then both sign-offs, which compare the committed views with the rebuilt ones, and the project's
+# own checks and reports on each layout. Every check runs
 # even where an earlier one failed, and the target fails if any did. Sign-off passes with items open
 # only where each is listed in signoff/pending.
-signoff: gds views
+signoff: gds views eco12-synth eco12-views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
 	for check in scan-sim-final xcheck layout-check spare-check liberty-check views-top-check curve-file-report \
 		exception-reach; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(SIGNOFF) run $(ECO12_CONFIG) -j $(THREADS) || failed="$$failed eco12-sign-off"; \
+	for check in eco12-report $(ECO12_CHECKS) $(ECO12_VIEW_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and the project's checks passed"
+	echo "signoff: sign-off of releases 1.1 and 1.2 and the project's checks passed"
 
 # The test command. The committed views are read into a top level, and the same check is run on a
 # broken copy of them, which it must fail. Their SDC files need the built netlist and SPEF, so they are
@@ -163,8 +168,8 @@ ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory views-abstract-check
 	$(MAKE) --no-print-directory views-abstract-check-broken
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-flow eco12-bench
+	@echo "ci: 8 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function

@@ -135,3 +135,70 @@ marked *open* has no passing test yet.
 The plan kept one rule that was questioned: the curve entry count is set from the trial synthesis
 count, within 32 to 64. Every entry is a curve segment that the three stages use, and the block plan
 states each standard curve's error at the chosen count.
+
+Release 1.2
+===========
+
+The start-of-frame interrupt of release 1.2 (block plan, section Register map, and *Jialing-HOC
+interface specification*, section Start of frame) was reviewed in the same way, against the block as
+released in 1.1 and the metal-only change that carries it. Bench runs with ``+frame_start`` hold the
+release 1.2 cases, and run on the patched RTL and, in sign-off's gate simulation, on the patched
+layout's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``SDFHx1`` has no reset or enable pin, so the D nets of ``irq_level`` and ``reg_rdata`` already
+       carry the reset gating and the load multiplexer. A new term ORed at D loads ``irq_level`` with 1
+       during a core reset in the cycle after a boundary, and makes a ``STATUS`` read whose first cycle
+       is a boundary return bit 5 as 1.
+     - high
+     - The ``irq_level`` term joins ahead of the reset gating, on the AOI21's A2 input. The read term
+       carries the read's own load enable (``read_start``), since synthesis merged the read multiplexer
+       and the load enable into one OAI22 and no net holds the local read data alone.
+     - ``equiv`` of the ECO sign-off (patched layout against the resynthesized patched RTL);
+       ``ahb +frame_start`` (``STATUS`` read swept over ``BOUNDARY``), ``reset_sweep +frame_start``
+       (core reset swept over the cycles after a boundary), on RTL and in gate simulation
+   * - E2
+     - With four joins only, ``IRQ_ENABLE`` bit 5 could never be written, a core reset left both bits
+       set, and bit 5 would read at every offset.
+     - high
+     - The ECO stage finds every join (boundary decode, reset, ``scan_mode``, the write strobe, write
+       data bit 5, the ``STATUS`` and ``IRQ_ENABLE`` address decodes, the read's load enable, the
+       ``irq_level`` term and the read data's D net) from 1.1 register and port names before it draws,
+       and fails on any that is missing or not the cell it was drawn for. The two register write
+       strobes are single nets in 1.1, but their nets could not be routed again clean of their
+       neighbours, so the patch builds both from the decodes and the write strobe, with two spare NOR2s.
+     - ECO stage (``make eco12-patch``, joins table); ``ahb +frame_start`` (``IRQ_ENABLE`` bit 5 read
+       back, bit 5 at all 384 offsets), ``reset_sweep +frame_start`` (core reset with both bits set)
+   * - E3
+     - Software written for 1.1 sees ``STATUS`` read 0x21 where 1.1 read 0x01, and a driver that
+       writes all ones to ``IRQ_ENABLE`` and clears bits 4:0 has ``irq`` held high.
+     - low
+     - The bit behaves as the other status bits. The integration notes give both cases and the
+       read-back of ``IRQ_ENABLE`` bit 5 that tells 1.2 from 1.1.
+     - ``ahb +frame_start`` (the 1.1-style driver sequence)
+   * - E4
+     - The island nearest the register bridge is on ``fabric_clk``, so its flops would sample
+       ``gain_load`` unsynchronized, and moving them to ``core_clk`` breaks the frozen clock tree.
+     - low
+     - The patch uses island 24, two units on ``core_clk`` among the register logic. The ECO stage
+       fails if the island's flops are on another clock.
+     - ``crossings`` and ``frozen`` of the ECO sign-off; the spare map of 1.2
+       (``views_1_2/jialing_hoc.spares.csv``) naming the used spares
+   * - E5
+     - The spare flops are on no chain, so in scan mode the new bits run free and can hold
+       ``irq_level`` at 1 in capture.
+     - low
+     - ``scan_mode`` holds both new flops at 0 (a NOR2 of reset and ``scan_mode`` gates both next
+       states).
+     - ``make eco12-xcheck`` (four-state check of the patched netlist with ``scan_mode`` at 0 and
+       at 1; ``make eco12-xcheck-scan-mode-cut`` fails on a copy without the term); ``make
+       eco12-scan-sim`` (shift through the eight chains of the patched layout)

@@ -20,8 +20,8 @@ layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "metal-only change on the spare cells of release 1.1"
 
 # The ECO's own targets: no cell added, removed, resized or moved, and no net rerouted beyond the
-# patch's own: 28 nets whose pins change (16 new nets, 11 joined or cut nets of 1.1 and the island's
-# tie-low net), as the ECO stage counts them.
+# patch's own: the 29 nets whose pins the patch changes (18 new nets, 10 joined or cut nets of 1.1 and
+# the island's tie-low net), as the ECO stage lists them in build/eco/route/jialing_hoc.patched.nets.txt.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -40,4 +40,30 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 29
+
+# hand-off views of release 1.2, built by make eco12-views from the ECO's final layout and committed
+# under views_1_2/
+[[rebuilt]]
+committed = "views_1_2/jialing_hoc.lef"
+built = "build/eco/views/jialing_hoc.lef"
+
+[[rebuilt]]
+committed = "views_1_2/jialing_hoc_??.lib"
+built = "build/eco/views/jialing_hoc_??.lib"
+
+[[rebuilt]]
+committed = "views_1_2/jialing_hoc_??_early.lib"
+built = "build/eco/views/jialing_hoc_??_early.lib"
+
+[[rebuilt]]
+committed = "views_1_2/jialing_hoc_*.sdc"
+built = "build/eco/views/jialing_hoc_*.sdc"
+
+[[rebuilt]]
+committed = "views_1_2/jialing_hoc.m_video_order.csv"
+built = "build/eco/views/jialing_hoc.m_video_order.csv"
+
+[[rebuilt]]
+committed = "views_1_2/jialing_hoc.spares.csv"
+built = "build/eco/views/jialing_hoc.spares.csv"

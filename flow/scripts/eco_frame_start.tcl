@@ -90,13 +90,24 @@ proc eco_distance {net x y} {
   return $best
 }
 
-# The copy of a buffered signal that joins the island with the least rerouting: by distance plus
-# 1.5 um for each pin that the net already has. A port's own net keeps only its input buffer.
+# The copy of a buffered signal that joins the island with the least new wire: the whole net is
+# routed again, so the copy whose pins and the island span the smallest box
 proc eco_nearest_copy {root x y} {
   set best ""
   foreach net [eco_buffered_copies $root] {
     if {[llength [$net getBTerms]]} continue
-    set cost [expr {[hoc_um [eco_distance $net $x $y]] + 1.5 * [llength [$net getITerms]]}]
+    set x1 $x
+    set x2 $x
+    set y1 $y
+    set y2 $y
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set cost [expr {$x2 - $x1 + $y2 - $y1}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -141,18 +152,25 @@ set rdata_5 [eco_register u_regs/reg_rdata\[5\]]
 
 # Status bit 4's next state is OA21(commit_apply, AOI21(write data, STATUS write strobe, bit), ~reset);
 # the strobe is a NOR2 of the STATUS address decode (active low) and the write strobe (active low).
+# The patch builds its own STATUS strobe from those two, as it does the IRQ_ENABLE strobe below.
 set status_next [eco_driver [eco_net $status_4 D] OA21x*]
 set status_keep [eco_driver [eco_net $status_next A2] AOI21x*]
-set join_status_write [eco_net $status_keep A2]
-set status_strobe [eco_driver $join_status_write NOR2x*]
+set status_strobe [eco_driver [eco_net $status_keep A2] NOR2x*]
 set join_status_select_n [eco_net $status_strobe A]
+set join_status_write_n [eco_net $status_strobe B]
 
 # IRQ_ENABLE bit 4's next state is OA211(write data, strobe, hold, ~reset); its strobe (active low)
-# is an OR2 of the IRQ_ENABLE address decode (active low) and the write strobe (active low).
+# is an OR2 of the IRQ_ENABLE address decode (active low) and the write strobe (active low). The
+# patch builds both register strobes of its own from the decodes and the write strobe, since the 1.1
+# strobes' nets could not be routed again clean of their held neighbours at their loads' pins (corner
+# spacing on M2 in every routing round).
 set enable_next [eco_driver [eco_net $enable_4 D] OA211x*]
-set join_enable_write_n [eco_net $enable_next A2]
-set enable_strobe [eco_driver $join_enable_write_n OR2x*]
+set enable_strobe [eco_driver [eco_net $enable_next A2] OR2x*]
 set join_enable_select_n [eco_net $enable_strobe A]
+set join_write_n [eco_net $enable_strobe B]
+if {[$join_write_n getName] ne [$join_status_write_n getName]} {
+  error "eco: the STATUS and IRQ_ENABLE strobes take different write strobes"
+}
 
 # irq_level's next state is AOI21(OA222(bits 2:0), OA22(bits 4:3), reset) through a buffer: the
 # OR of the enabled bits, inverted, is the AND of A1 and A2, and B is the reset gating. The new term
@@ -187,7 +205,7 @@ set join_wdata_5 [eco_nearest_copy $join_wdata_5 $island_x $island_y]
 set join_read_start_n [eco_nearest_copy $join_read_start_n $island_x $island_y]
 
 puts "eco: joins"
-foreach name {join_boundary join_reset join_scan_mode join_status_write join_wdata_5 join_enable_write_n
+foreach name {join_boundary join_reset join_scan_mode join_write_n join_wdata_5
               join_status_select_n join_enable_select_n join_read_start_n join_irq_term join_rdata_d} {
   set net [set $name]
   puts [format "  %-22s %-28s %3d pins, %5.1f um from the island" [string range $name 5 end] [$net getName] \
@@ -196,22 +214,26 @@ foreach name {join_boundary join_reset join_scan_mode join_status_write join_wda
 }
 
 # The patch: spare, function, and each pin's new net. Flops store the inverted bit, so that QN is the
-# bit itself. New nets are named eco_*.
+# bit itself. New nets are named eco_*. Where two spares of a class were free, the one chosen is the
+# one whose pins the held 1.1 wires over the island leave room to reach (aoi22_2, and aoi21_2 in
+# place of a fourth NOR2).
 set patch [list \
   flop_1  "frame_start_q, stored inverted"      [list D eco_frame_start_d_n QN eco_frame_start] \
   flop_2  "frame_start_enable_q, stored inverted" [list D eco_frame_start_enable_d_n QN eco_frame_start_enable] \
   nor2_1  "run = ~reset & ~scan_mode"            [list A $join_reset B $join_scan_mode Y eco_run] \
-  nand2_1 "keep = ~(STATUS write & data bit 5)"  [list A $join_status_write B $join_wdata_5 Y eco_frame_start_keep] \
+  aoi21_2 "STATUS write strobe, as a NOR2"       [list A1 $join_status_select_n A2 $join_status_select_n B $join_write_n Y eco_status_write] \
+  nand2_1 "keep = ~(STATUS write & data bit 5)"  [list A eco_status_write B $join_wdata_5 Y eco_frame_start_keep] \
   and2_1  "hold = frame_start & keep"            [list A eco_frame_start B eco_frame_start_keep Y eco_frame_start_hold] \
   oai21_1 "~next = ~((boundary | hold) & run)"  [list A1 $join_boundary A2 eco_frame_start_hold B eco_run Y eco_frame_start_d_n] \
-  inv_3   "IRQ_ENABLE write strobe"              [list A $join_enable_write_n Y eco_enable_write] \
-  ao22_1  "write ? data bit 5 : enable"          [list A1 eco_enable_write A2 $join_wdata_5 B1 $join_enable_write_n B2 eco_frame_start_enable Y eco_frame_start_enable_next] \
+  nor2_3  "IRQ_ENABLE write strobe"              [list A $join_enable_select_n B $join_write_n Y eco_enable_write] \
+  inv_3   "IRQ_ENABLE write strobe, inverted"    [list A eco_enable_write Y eco_enable_write_n] \
+  ao22_1  "write ? data bit 5 : enable"          [list A1 eco_enable_write A2 $join_wdata_5 B1 eco_enable_write_n B2 eco_frame_start_enable Y eco_frame_start_enable_next] \
   nand2_2 "~next = ~(run & mux)"                 [list A eco_run B eco_frame_start_enable_next Y eco_frame_start_enable_d_n] \
   nand2_3 "~(frame_start & enable)"              [list A eco_frame_start B eco_frame_start_enable Y eco_irq_term_n] \
   and2_2  "irq term of bits 4:3, and bit 5"      [list A $join_irq_term B eco_irq_term_n Y eco_irq_term] \
   inv_4   "STATUS read select"                   [list A $join_status_select_n Y eco_status_select] \
   inv_5   "IRQ_ENABLE read select"               [list A $join_enable_select_n Y eco_enable_select] \
-  aoi22_1 "~(bit 5 of the selected register)"    [list A1 eco_status_select A2 eco_frame_start B1 eco_enable_select B2 eco_frame_start_enable Y eco_read_n] \
+  aoi22_2 "~(bit 5 of the selected register)"    [list A1 eco_status_select A2 eco_frame_start B1 eco_enable_select B2 eco_frame_start_enable Y eco_read_n] \
   nor2_2  "read_start & bit 5"                   [list A $join_read_start_n B eco_read_n Y eco_read] \
   or2_1   "reg_rdata[5] next state"              [list A $join_rdata_d B eco_read Y eco_rdata_5_d] \
 ]
@@ -292,8 +314,19 @@ dict for {name pins} $pins_after {
   }
 }
 set list_file [open $output_base.nets.txt w]
+set x1 1e12
+set y1 1e12
+set x2 -1e12
+set y2 -1e12
 foreach name [lsort $touched] {
   set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -302,6 +335,13 @@ foreach name [lsort $touched] {
   puts $list_file $name
 }
 close $list_file
+
+# The routing stage checks the rules over the changed nets' extent and 5 um around it
+set margin [hoc_to_dbu 5.0]
+set box_file [open $output_base.box.txt w]
+puts $box_file [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+                  {expr {int($value)}}]
+close $box_file
 puts "eco: [llength $touched] nets changed: [lsort $touched]"
 
 hoc_write
