@@ -10,13 +10,13 @@ odb = "build/eco/final/jialing_hoc.odb"
 gds = "build/eco/final/jialing_hoc.gds"
 
 # The ECO starts from the release 1.1 final database and changes metal and vias only. Its new wires
-# use M2 to M5, landing on the M1 pins through V1, and the destroyed 1.1 wires of the joined nets reach
-# M5, so M1 to M5 and V1 to V4 change. Sign-off's layers list names the layers held unchanged: V5 and
-# everything above it.
+# use M2 to M5, landing on the M1 pins through V1. The destroyed 1.1 wires of the joined nets reach M5
+# (gain_load) and, at one via, M6 (the write strobe's net u_regs/net4076), so M1 to M6 and V1 to V5
+# change. Sign-off's layers list names the layers held unchanged: V6 and everything above it.
 [frozen]
 start = "build/final/jialing_hoc.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "metal-only change on the spare cells of release 1.1"
 
 # The ECO's own targets: no cell added, removed, resized or moved, and no net rerouted beyond the
