@@ -794,6 +794,33 @@ resizes, buffers or removes them. The flops are left free, since the tree builde
 ``dont_touch`` flop. ``make spare-check`` holds the final layout to the plan that the spare stage
 writes, and ``make views`` writes the spare map ``views/jialing_hoc.spares.csv`` from the final layout.
 
+Release 1.2 metal-only change
+-----------------------------
+
+Release 1.2 draws ``STATUS.FRAME_START`` and ``IRQ_ENABLE`` bit 5 on island 24, two units on
+``core_clk`` among the register logic, and changes only the metal and via layers M1 to M5. The RTL, model and
+testbench changes are patches in ``eco/``, which ``make eco12-src`` applies to a copy of the 1.1 sources
+in ``build/eco/src``. That copy is synthesized with the 1.1 settings as the reference that equivalence
+compares the patched layout with.
+
+The ECO stage (``flow/scripts/eco_frame_start.tcl``) reads the 1.1 final database, finds each join from
+1.1 register and port names and fails on one that is missing or is not the cell it was drawn for.
+Every new term joins where the RTL has it, ahead of the register's reset gating: the ``irq_level`` term
+on the AOI21 that applies the reset, and the read term at ``reg_rdata[5]``'s D with the read's own load
+enable (``read_start``) in it, since synthesis merged the read multiplexer and the load enable into one
+cell. The two flops store the inverted bit, because ``SDFHx1`` has ``QN`` only, and a NOR2 of the reset
+and ``scan_mode`` gates both next states, so scan mode holds them at 0. The stage writes the patch
+table (spare, function, each pin's net) and the list of nets whose pins change.
+
+The routing stage (``flow/scripts/eco_route.py``) routes those nets on M2 to M5 with every other net's
+wire held as special wiring, checks the layout with the router's rule checker after each round, and
+routes a net in a violation again with its held neighbour drawn wider near the spot. It fails if any
+held net's wire differs from 1.1 by one shape. The final stage writes the database, DEF and netlist,
+and the GDS is streamed as for 1.1. Sign-off of the ECO (``signoff/jialing_hoc_eco.toml``) holds the
+layout to the 1.1 final database in ``[frozen]``, with no cell added, removed, resized or moved and no
+net rerouted beyond the patch's own, and ``make eco12-views`` writes the 1.2 hand-off views into
+``views_1_2/``. The spare map there names the function of each used spare.
+
 Timing constraints
 ==================
 

@@ -7,9 +7,10 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the locked uncerta
 with ideal clocks up to P4, with the built trees from P5 (marked GR where global-route parasitics
 are meant), and as sign-off read it from extracted parasitics where the row says so. Overflow is
 global-routing overflow. DRC is the router's markers and sign-off's deck.
-``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with. They were
-written by run P21 (``--record``) for release 1.1, since the spares and the hold margin moved the
-cell area by 2.3%.
+``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with. The
+``jialing_hoc`` rows were written by run P21 (``--record``) for release 1.1, since the spares and the
+hold margin moved the cell area by 2.3%. The ``jialing_hoc_eco`` rows were written for release 1.2 by
+``signoff run signoff/jialing_hoc_eco.toml --record`` on run P21's build with the ECO built on it.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,13 @@ cell area by 2.3%.
      - 0 router markers, 0 judged DRC markers
      - 11,683
      - ``p21_release_1_1.rst``
+   * - P22
+     - ``5a2f1ed``, clean clone, ``build/`` empty; ``make signoff`` at @P22_COMMIT@
+     - ``make gds`` in 1 h 35.4 min (1.1 byte for byte as P21), ``make views``, then ``make signoff``: the ECO of release 1.2 and both sign-offs, @P22_SHORT@
+     - +12.7 (sign-off, both releases)
+     - 0 (sign-off)
+     - +23.1 SS, +18.6 TT, +10.8 FF (sign-off, both releases)
+     - none
+     - 0 router markers; ECO: 0 rule violations at its nets after 3 rounds
+     - 11,683
+     - ``p22_release_1_2.rst``

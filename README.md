@@ -15,35 +15,98 @@ crossing the hub south of the notch. The spare islands are drawn green, and show
 `doc/images/jialing_hoc_spares.png`, the same layout without its wires. The placed trial of run P3 is
 in `doc/images/jialing_hoc_placed.png`.
 
-## Status: release 1.1
+## Status: release 1.2
 
-This is **release 1.1** of the block. It adds spare-cell islands for metal-only fixes after tape-out
-and leaves 10 ps of hold slack for timing inside the SoC's top level. The RTL is the frozen one of
-`c42888a`, and the outline, pins and pin order are those of release 1.0.1. The figures below come
-from run P21: a clean clone of commit `fcb8c56` with an empty `build/`, on which `make gds` and then
-`make views` built the layout and the hand-off views at eight threads (1 h 33.0 min to the GDS, then 14.3 min for the views). The views were
-committed from that build (`c207a36`), and `signoff run --record` on it renewed
-`runs/signoff.csv` (`f58376a`), since the cell area had moved by more than the `record` check's
-2%. The clone was then brought to `f58376a`, which changes no stage's input, and `make signoff`
-on the same build kept every stage and gave **SIGNOFF PASS** (30 checks passed, `record` among them, and `frozen`, `antenna`, `levels` and `faults` were not applicable; 33.0 min with the checks) with the project's
-checks passing: `SCAN PASS`, `XCHECK PASS`, `check_layout: PASS`, `SPARES PASS`, `check_liberty_views: PASS`, `CHECK_VIEWS_TOP: PASS`, `CHECK_VIEWS_SDC: PASS`, the curve file report and the exception report. `signoff run signoff/jialing_hoc.toml --release` on that build then gave
-**SIGNOFF PASS** (30 checks passed, nothing open, 16.2 min), and again at `034350d`, the README and
-run records of this release, on the same build (SIGNOFF PASS, 30 checks passed). `signoff/pending`
-is empty. `runs/p21_release_1_1.rst` has the
+This is **release 1.2** of the block. It adds `STATUS.FRAME_START` (bit 5) and its enable,
+`IRQ_ENABLE` bit 5, as a metal-only change to the layout of release 1.1, made on the 1.1 spare cells.
+The RTL, model, testbench, constraints and scripts of 1.1 stay as they are, so `make` still rebuilds
+release 1.1 and its views, and its sign-off still passes; the RTL, model and testbench changes of 1.2
+are patches in `eco/` that `make eco12-src` applies to a copy. The figures below come from run P22: a
+clean clone of commit `5a2f1ed` with an empty `build/`, on which `make gds` and `make views` rebuilt
+release 1.1 (1 h 35.4 min and 16.9 min at eight threads; final database and DEF byte-identical to
+run P21's). `make signoff` then ran at `6049a92`: it kept every 1.1 stage, resynthesized the patched RTL, ran the
+ECO on a copy of the 1.1 final database and built its views. The clone was brought to `fe47aa3`
+(the ECO's frozen layers, the committed 1.2 views and its recorded figures; no stage reads them)
+before the ECO's sign-off began. It gave **SIGNOFF PASS** for release 1.1 (30 checks) and
+**SIGNOFF PASS** for the ECO (31 checks, `frozen`, `goals` and `record` among them), and every project
+check of both passed: for 1.1 `SCAN PASS`, `XCHECK PASS`, `check_layout: PASS`, `SPARES PASS`,
+`check_liberty_views: PASS`, `CHECK_VIEWS_TOP: PASS`, `CHECK_VIEWS_SDC: PASS`, the curve file and
+exception reports; for the ECO its timing report, `SPARES PASS`, `XCHECK PASS` with `scan_mode` at 0
+and at 1, `SCAN PASS`, `check_layout: PASS`, `check_liberty_views: PASS`, `CHECK_VIEWS_TOP: PASS` and
+`CHECK_VIEWS_SDC: PASS`. @RELEASE_RUNS@ `signoff/pending` is empty. The ECO's DEF is byte-identical
+to the one built on run P21's build, where it was developed. `runs/p22_release_1_2.rst` has the
 details.
 
 ### Releases
 
-Each release is rebuilt by `make signoff` from its commit with an empty `build/`. For release 1.1,
-the commits after `f58376a` change documents only.
+Each release is rebuilt by `make signoff` from its commit with an empty `build/`. For release 1.2,
+the commits after `fe47aa3` change documents only. From release 1.2 on,
+`make signoff` builds release 1.1 and then the release 1.2 ECO on a copy of its final database, and
+signs off both (`signoff/jialing_hoc.toml` and `signoff/jialing_hoc_eco.toml`).
 
 | Release | Commit | Layout run | What it brought |
 |---|---|---|---|
 | 1.0 | `53fbb35` | P16, clean clone of `a7bd15c` | the first signed-off layout of the frozen RTL |
 | 1.0.1 | `985a2ad` | P18, clean clone of `876466b` (the layout of 1.0, byte for byte) | hand-off SDCs that stand alone, early Liberty views, exceptions that reach no further than their reasons |
 | 1.1 | `f58376a` | P21, clean clone of `fcb8c56` | spare-cell islands, 10 ps of hold slack at every corner |
+| 1.2 | `fe47aa3` | P22, clean clone of `5a2f1ed` (1.1 rebuilt byte for byte), then the ECO | `STATUS.FRAME_START` and its interrupt enable, metal-only on island 24 |
 
-### Changes since release 1.0.1
+### Release 1.2: the start-of-frame interrupt
+
+**For software.** `STATUS` bit 5 (`FRAME_START`) is set at every normal boundary, once the frame's
+active settings and gain are loaded, in `BYPASS` too and whatever `IRQ_ENABLE` holds. It is not set by
+an early start of frame, is cleared by writing 1 (a clear in the cycle of the event leaves it set),
+and is cleared with its enable by a core reset. `IRQ_ENABLE` bit 5 enables it onto `irq`. Software
+written for 1.1 reads `STATUS` as 0x21 where 1.1 gave 0x01, and a driver that writes all ones to
+`IRQ_ENABLE` but clears only bits 4:0 has `irq` held high from the first boundary. `ID` is the same in
+both releases: software tells 1.2 from 1.1 by writing `IRQ_ENABLE` bit 5 and reading it back. The
+block plan (register map, frame sequence), the interface specification (start of frame, where
+requests meet) and the integration notes (software and release 1.2) give it in full.
+
+**In the layout.** 17 gates and 2 flops of island 24 (two units on `core_clk` among the register
+logic) carry the change; no cell is added, removed, resized or moved. The ECO stage finds each join
+from 1.1 register and port names, and every new term joins where the RTL has it, ahead of the
+register's reset gating or with the load enable in it. The 29 nets whose pins change are routed again
+with every other net's wiring held, and sign-off's `frozen` check holds every base layer, every cell,
+the clock tree, the pins and the outline to the 1.1 final database. The masks that change are **M1 to
+M6 and V1 to V5**: the new wires run on M2 to M5 with V1 landings on the cells' M1 pins, and the 1.1
+wires of the joined nets that were destroyed reach M5 (`gain_load`) and, at one via, M6 (the write
+strobe's net). V6 and above are unchanged. The block has no metal fill, and no filler moved, so
+nothing is refilled. The picture shows the rerouted nets in yellow around the island.
+
+![Patched region (run P21's build)](doc/images/jialing_hoc_eco_patch.png)
+
+| Target | Required | Measured (run P22, ECO sign-off) | Source |
+|---|---|---|---|
+| metal-only change | no cell added, removed, resized or moved; only the patch's nets rerouted | 0 added, 0 removed, 0 resized, 0 moved; 29 nets rerouted, the 29 whose pins the patch changes; base layers, placement, clock tree, ports, pins, pin order and outline equal 1.1's; V6 and above unchanged | sign-off `frozen`, `goals` |
+| function | the patched layout equals the patched RTL, and the bench passes on both | equivalence 6 of 6 against the resynthesized patched RTL; bench 16 of 16 on RTL; gate simulation 24 of 24 on both netlists | sign-off `equiv`, `bench`, `gatesim`, `rtl` |
+| core clock, setup with 5% OCV | 889 ps, slack >= 0 | +12.7 ps at SS, +141.0 ps at TT, +194.7 ps at FF (func), as in 1.1; the patch's own paths +42.6 ps at SS | sign-off `slack`, `make eco12-report` |
+| hold at SS, TT and FF, both modes | slack >= 0, and 10 ps for timing inside the top level | +23.1 ps SS, +18.6 ps TT, +10.8 ps FF, in func and shift, as in 1.1; the patch's own paths +102.9 ps at SS and +45.9 ps at FF | sign-off `slack`, `make eco12-report` |
+| `irq` clock-to-output | unchanged | latest 194.8 ps at SS, earliest 88.3 ps at FF, from the fabric domain's register, as in 1.1 (the same report on the 1.1 layout) | `make eco12-report` |
+| bench, coverage, mutants of the patched RTL | as 1.1: every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 in twelve runs; 97.2% lines and 97.4% branches; 30 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| every other limit of 1.1 | as 1.1 | every check of the 1.1 configuration passes in the ECO's: electrical, clocks, SDC, exceptions, crossings, IR drop (1.29%), DRC, LVS, routing | sign-off |
+| power | report | 60.7 mW on the workload, as in 1.1 | sign-off `power` |
+| spares | used ones as the patch table says, the others as in 1.1 | 19 used on island 24; 1,369 left; each class still within 26.6 to 28.6 um of every cell outside the SRAM channels | `make eco12-spare-check` |
+| scan and four-state check | the eight chains unchanged; both new flops and `irq` known with `scan_mode` at 0 and 1 | 8 chains, 10,840 stages; the new flops on no chain and known from cycle 3 (scan_mode 0) and through shift and capture (scan_mode 1) | `make eco12-scan-sim`, `make eco12-xcheck` |
+| hand-off views | committed views equal the rebuilt ones | 11 of 11 in `views_1_2/`; Liberty views within 0.63 ps of 1.1's, LEF, SDCs and pin order equal | sign-off `rebuilt`, `make eco12-liberty-check`, `make eco12-views-top-check` |
+
+| Figure | Release 1.1 (run P21) | Release 1.2 (run P22) |
+|---|---|---|
+| setup at SS, TT, FF | +12.7, +141.0, +194.7 ps | +12.7, +141.0, +194.7 ps |
+| hold at SS, TT, FF (both modes) | +23.1, +18.6, +10.8 ps | +23.1, +18.6, +10.8 ps |
+| new paths, worst setup and hold | none | +42.6 ps (SS, into `reg_rdata[5]`), +45.9 ps (FF, the bit's own hold loop) |
+| `irq` clock-to-output, latest at SS and earliest at FF | 194.8, 88.3 ps | 194.8, 88.3 ps |
+| power on the workload | 60.73 mW | 60.73 mW |
+| cells placed, timed endpoints | 79,228, 59,271 | 79,228, 59,273 (the two new flops) |
+| cells at synthesis of the RTL | 75,596 | 75,826 (the patched RTL, for equivalence only) |
+| hold buffers in the final layout | 1,714 | 1,714 (the patch needs none) |
+| signal wire | 574,152 um | 574,434 um (+282 um, on M2 to M5) |
+
+### Release 1.1: changes since release 1.0.1
+
+The figures of this section are those of run P21, release 1.1. Setup at FF reads +194.7 ps in the
+sign-off reports of this layout in runs P21 and P22; the +205.8 ps that release 1.1 stated is in no
+report and is corrected here.
 
 - **Spare-cell islands.** A fix after tape-out needed a base-layer respin, because the block had no
   spares. The spare stage (`flow/scripts/spares.tcl`) now runs right after global placement, so that
@@ -74,7 +137,7 @@ the commits after `f58376a` change documents only.
 
 | Target | Required | Measured (run P21) | Source |
 |---|---|---|---|
-| core clock, setup with 5% OCV | 889 ps, slack >= 0 | +12.7 ps at SS, +141.0 ps at TT, +205.8 ps at FF (func) | sign-off `slack` |
+| core clock, setup with 5% OCV | 889 ps, slack >= 0 | +12.7 ps at SS, +141.0 ps at TT, +194.7 ps at FF (func) | sign-off `slack` |
 | hold at SS, TT and FF, both modes | slack >= 0, and 10 ps for timing inside the top level | +23.1 ps SS, +18.6 ps TT, +10.8 ps FF, in func and shift | sign-off `slack` |
 | fabric clock and scan shift | 2.5 ns and 10 ns, slack >= 0 | met; shift setup +5.07 ns at SS | sign-off `slack` |
 | throughput | >= 1,000 pixels per kcycle | 1000 | bench `workload` |
@@ -135,7 +198,7 @@ setup at SS from -6.8 to +15.5 ps, with hold unchanged (`runs/p15_eco_vt.rst`).
 |---|---|---|
 | cells placed, cell area | 76,535, 11,415 um2 | 79,228, 11,683 um2 (1,388 spare cells, 167.5 um2) |
 | utilization at the floorplan, routed | 52.8%, 56.6% | 52.8%, 57.5% |
-| setup at SS, TT, FF | +15.5, +128.1, +174.0 ps | +12.7, +141.0, +205.8 ps |
+| setup at SS, TT, FF | +15.5, +128.1, +174.0 ps | +12.7, +141.0, +194.7 ps |
 | hold at SS, TT, FF (both modes) | +23.4, +13.2, +5.1 ps | +23.1, +18.6, +10.8 ps |
 | hold buffers inserted at the tree stage, global route, ECO | 1,208, 17, 88 | 2,018, 264, 309 |
 | hold buffers in the final layout | 656 | 1,714 |
@@ -145,20 +208,38 @@ setup at SS from -6.8 to +15.5 ps, with hold unchanged (`runs/p15_eco_vt.rst`).
 | SLVT share | 24.2% | 23.4% |
 | curve file area, read slack | 2075.4 um2, +15.8 ps | 2080.9 um2, +25.4 ps |
 
-Open items and what was not checked (nothing is open in `signoff/pending`):
+### Open items
 
+What is open and what was not checked (nothing is open in `signoff/pending`):
+
+- Release 1.2 changes M6 and V5 as well as M1 to M5 and V1 to V4. The joined write strobe's net
+  (`u_regs/net4076`) had one via to M6 in 1.1, which its new route does not need. The same strobe
+  before its buffer (`u_regs/_2317_`, wired on M1 to M3 only) would have kept M6 and V5; that join
+  was not tried.
+- The detailed router does not check corner spacing against special wiring, which holds every
+  untouched net during the ECO's routing. The ECO stage therefore checks each round with the
+  router's rule checker over the changed nets' extent and 5 um around it, and sign-off's `routing`
+  check covers the whole block. The guides of the held nets are dropped from the ECO's database;
+  they are not part of the layout.
+- The two new flops are on no scan chain, so the scan test does not reach them; scan mode holds them
+  at 0. Equivalence compares the patched layout with `scan_en` and `scan_mode` at 0 only, and the
+  four-state check (`make eco12-xcheck`) covers `scan_mode` at 1.
+- The bench's checks that forbid an outcome of the new bit (none at an early start, `irq` not rising
+  for a reset in the cycle after a boundary, 0 after a core reset, the old value from a read in the
+  boundary cycle) were seen to pass on the patched RTL and netlist but were not seen to fail on a
+  faulty 1.2 design, since 1.1 never sets the bit. The cycle-exact cases rest on sweeps whose
+  alignment `tb/README.rst` explains.
+- Island 24 has no AND2 left. The spare check reports a class that the patch used up as
+  information and fails on a class missing for any other reason.
 - Hold keeps 10 ps for the top level at every corner, but only just at FF: the worst path (+10.8 ps)
   ends on a data input of the statistics SRAM, whose timing views are typical only, so that figure is
   an estimate like every SRAM path's. The 4 to 6 ps that a top level may take are a figure from other
   blocks; this block has still not been timed flat inside a top level.
-- The core clock tree's skew rose from 64.5 to 76.8 ps at SS, within its 88.9 ps limit. The tree
-  now also clocks the 128 spare flops on `core_clk`, but the cause of the rise was not traced.
-  Sign-off's port skew of the core clock at SS is 39.0 ps against its limit of 44.5 ps.
-- The cells in the SRAM channels lie up to 79.4 um from the nearest spare (the farthest is the clock
-  buffer of line buffer bank 0), since no island may sit in a channel. Two islands at the notch's edge
-  carry one unit, the rest two, so the islands' spread follows the logic more than their size does.
-- A spare flop is an `SDFHx1` with its scan pins tied. It is on no chain, so the scan test does not
-  reach it; a fix that uses one leaves it out of the chains.
+- The core clock tree's skew is 76.8 ps at SS in 1.1 and 1.2, within its 88.9 ps limit, up from
+  64.5 ps in 1.0.1; the cause was not traced. Sign-off's port skew of the core clock at SS is
+  39.0 ps against its limit of 44.5 ps.
+- The cells in the SRAM channels lie up to 79.4 um from the nearest spare, since no island may sit in
+  a channel.
 - The SRAMs have typical views only, so paths through them, their power and the IR drop are
   estimates, as sign-off notes.
 - The early Liberty views come from the project's own script, not from the timer's model writer. Their
@@ -166,27 +247,25 @@ Open items and what was not checked (nothing is open in `signoff/pending`):
   own load, so their slope over load and their output transitions are the latest path's. They were
   compared with the block at 5 fF only. The Liberty views cover the `func` mode only.
 - The SDC views name a register clock pin inside the block as the reference of every port delay, so
-  only a timer with the block's netlist can read them. A top that uses the Liberty views takes the
-  port budgets from the integration notes.
-- The views were read into a top level of one instance only (`make views-abstract-check`, in CI). The
-  block has not been placed or timed in the SoC's own top level. The LEF abstract's `SIZE` is the
-  bounding rectangle of the L, since the kit has no overlap layer; the notch is left free of
-  obstructions.
-- The hand-off SDC's reference pin for `fabric_clk` is a spare flop's clock pin
-  (`spare_i27_flop_1/CLK`), since the view stage takes the register nearest the mean arrival and
-  counts the spare flops among the registers. The pin stays on the fabric tree whatever a fix does
-  with that flop, but a fix that moves the pin to another net must write the SDC views again.
+  only a timer with the block's netlist can read them. The `fabric_clk` reference pin is a spare
+  flop's clock pin (`spare_i27_flop_1/CLK`, on an island that release 1.2 does not use).
+- The views were read into a top level of one instance only. The block has not been placed or timed
+  in the SoC's own top level. The LEF abstract's `SIZE` is the bounding rectangle of the L.
 - In `shift`, the fabric domain's 93 flops take the scan enable against the core domain's reference,
   across the two clock trees. That assumes the tester drives both clock ports from one edge.
-- Sign-off's DRC deck runs on a sample of 82 of the die's 408 windows.
-- Sign-off's `rtl` check is not a full proof: 6 of 33,264 compare points (sums of the matrix's second
-  adder tree) rest on 20,000 random cycles.
+- Sign-off's DRC deck runs on a sample of the die's windows.
+- Sign-off's `rtl` check is not a full proof: a few compare points of the matrix's adder tree rest on
+  random cycles, as its note says.
 - The cell count at synthesis is 57% above the estimate (see above).
 
 ## Hand-off views
 
 `make views` writes the views that chip integration receives from the final database, and
-`doc/integration.rst` says how to place and connect the block with them.
+`doc/integration.rst` says how to place and connect the block with them. The views of release 1.2 are
+written the same way by `make eco12-views` from the ECO's final database and committed in
+`views_1_2/`; those of release 1.1 stay in `views/`. Of the text views, the LEF, both SDCs and the
+output order are the same in both releases, the Liberty views differ by at most 0.63 ps, and the 1.2
+spare map adds the function of each spare that the change uses.
 
 | View | File | Committed in `views/` |
 |---|---|---|
@@ -212,8 +291,10 @@ Open items and what was not checked (nothing is open in `signoff/pending`):
 | `tests/unit/` | unit checks of the division by 255 |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `scripts/` | ORFS synthesis settings, the project's stages from floorplan to GDS and views, checks and reports |
-| `views/` | the text views for chip integration, as built from the signed-off layout |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `views/` | the text views of release 1.1 for chip integration, as built from the signed-off layout |
+| `views_1_2/` | the text views of release 1.2, built from the ECO's layout |
+| `eco/` | release 1.2 as patches to the RTL, model, testbench and `design.json`, which `make eco12-src` applies to a copy |
+| `signoff/` | sign-off configurations of release 1.1 and of the release 1.2 ECO, their shared settings, locked limits, pending list |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -227,7 +308,7 @@ the scripts use and checks that the tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, the release 1.2 bench (`signoff run signoff/jialing_hoc_eco.toml --only lock,design,bench`, `make eco12-bench`), synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, the spare islands after global placement, placement and the placed reports under `build/place/reports` |
@@ -247,10 +328,22 @@ the scripts use and checks that the tools are present.
 | `make spare-check` | the spare islands of the final layout against the spare stage's plan: every spare present at its size, inputs tied to the island's own tie cell, outputs open, flops clocked from their domain's tree and on no chain, every class in every island, and each class's largest distance from any cell (at most 30 um outside the SRAM channels); `make spare-check-broken` shows it failing on six faults |
 | `make xcheck` | the four-state reset check of the control outputs (Icarus, on the synthesized netlist) |
 | `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
-| `make signoff` | everything to the GDS and the views, then the whole `signoff run`, then `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
+| `make eco12-src`, `make eco12-synth` | the release 1.2 sources (the patches in `eco/` applied to a copy in `build/eco/src`, the vectors made again by the patched model) and their synthesis with the 1.1 settings, the reference of the ECO's equivalence check |
+| `make eco12-gds` | the ECO on a copy of the 1.1 final database: the patch on island 24 (`eco12-patch`), the routing of its nets with every other wire held (`eco12-route`), the final database, DEF and netlist, and the GDS under `build/eco/final` |
+| `make eco12-report` | timing of the ECO layout at SS and FF: the block, the patch's own paths and `irq` |
+| `make eco12-views`, `make eco12-views-update` | the release 1.2 views under `build/eco/views`, and their text views copied into `views_1_2/` |
+| `make eco12-spare-check` | the used spares against the patch table and their 1.1 places, every other spare under the 1.1 rules, and each class's reach over the spares left; `make eco12-spare-check-broken` shows it failing on a used spare left on its tie net and an unused one connected |
+| `make eco12-xcheck` | the four-state check of the ECO's netlist with `scan_mode` at 0 and at 1, with both new flops and `irq` known; `make eco12-xcheck-scan-mode-cut` shows it failing on a netlist without the scan_mode term |
+| `make eco12-scan-sim`, `make eco12-layout-check`, `make eco12-liberty-check`, `make eco12-views-top-check` | the 1.1 shift simulation, layout check and view checks on the ECO's layout and views |
+| `make eco12-image` | the picture of the patched region |
+| `make signoff` | everything of release 1.1 to the GDS and the views, then the ECO and its views; then `signoff run` of 1.1 and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; then `signoff run` of the ECO (`signoff/jialing_hoc_eco.toml`) and `eco12-report`, `eco12-spare-check`, `eco12-xcheck`, `eco12-scan-sim`, `eco12-layout-check`, `eco12-liberty-check` and `eco12-views-top-check`; fails if any fails |
 
-`make ci` passed in 28.1 minutes on a clean clone of commit `f58376a`, run as `.ci/run` with an empty
-environment and `HOME`, at low priority beside sign-off runs of release 1.1. `make signoff` fails while any of its checks misses, including a miss that
+`make ci` passed ("ci: 8 passed, 0 failed") in 45.3 minutes on a clean clone of commit `98f2e38`, run as
+`.ci/run` with an empty environment and `HOME` at the lowest priority, beside the sign-off runs of
+release 1.2 (run P22 and the ECO's record run, 16 threads between them); release 1.1's clean-clone run
+at `f58376a` took 28.1 minutes beside lighter load. The aim of 20 minutes is not met: the flow through
+placement, with its 15-minute global placement at eight threads, sets the time, and the bench,
+coverage and mutants of both releases run beside it. `make signoff` fails while any of its checks misses, including a miss that
 `signoff/pending` lists. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
 results repeat exactly at that count.
 
