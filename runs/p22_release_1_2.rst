@@ -224,7 +224,15 @@ differ by at most 0.63 ps (``s_video_tready`` at SS) and the early views by at m
 (``scan_in[1]``); the spare map adds the function of each used spare; the netlist, SPEF and GDS carry
 the change.
 
-@RELEASE@
+``signoff run --release`` on the same build at ``fe47aa3``, the two configurations side by side:
+
+.. code-block:: text
+
+    SIGNOFF PASS jialing_hoc: 30 passed; not applicable: frozen, antenna, levels, faults      (22.2 min)
+    SIGNOFF PASS jialing_hoc_eco: 31 passed; not applicable: antenna, levels, faults         (29.6 min)
+
+``.ci/run`` with an empty environment on a clean clone of ``98f2e38`` passed ("ci: 8 passed, 0
+failed") in 45.3 min at the lowest priority, beside this run and the ECO's record run.
 
 .. list-table:: Release 1.1 (run P21) against release 1.2 (run P22)
    :header-rows: 1

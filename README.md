@@ -33,7 +33,8 @@ check of both passed: for 1.1 `SCAN PASS`, `XCHECK PASS`, `check_layout: PASS`, 
 `check_liberty_views: PASS`, `CHECK_VIEWS_TOP: PASS`, `CHECK_VIEWS_SDC: PASS`, the curve file and
 exception reports; for the ECO its timing report, `SPARES PASS`, `XCHECK PASS` with `scan_mode` at 0
 and at 1, `SCAN PASS`, `check_layout: PASS`, `check_liberty_views: PASS`, `CHECK_VIEWS_TOP: PASS` and
-`CHECK_VIEWS_SDC: PASS`. @RELEASE_RUNS@ `signoff/pending` is empty. The ECO's DEF is byte-identical
+`CHECK_VIEWS_SDC: PASS`. `signoff run --release` on the same build at `fe47aa3` then gave **SIGNOFF PASS** for both, nothing
+open: release 1.1 with 30 checks (22.2 min) and the ECO with 31 (29.6 min), side by side. `signoff/pending` is empty. The ECO's DEF is byte-identical
 to the one built on run P21's build, where it was developed. `runs/p22_release_1_2.rst` has the
 details.
 
