@@ -295,7 +295,7 @@ spare map adds the function of each spare that the change uses.
 | `views/` | the text views of release 1.1 for chip integration, as built from the signed-off layout |
 | `views_1_2/` | the text views of release 1.2, built from the ECO's layout |
 | `eco/` | release 1.2 as patches to the RTL, model, testbench and `design.json`, which `make eco12-src` applies to a copy |
-| `signoff/` | sign-off configurations of release 1.1 and of the release 1.2 ECO, their shared settings, locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.1 and of the release 1.2 ECO, the settings common to both, locked limits, pending list |
 | `runs/` | run table and run records |
 
 ## Tools
