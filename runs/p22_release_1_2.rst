@@ -232,7 +232,8 @@ the change.
     SIGNOFF PASS jialing_hoc_eco: 31 passed; not applicable: antenna, levels, faults         (29.6 min)
 
 ``.ci/run`` with an empty environment on a clean clone of ``98f2e38`` passed ("ci: 8 passed, 0
-failed") in 45.3 min at the lowest priority, beside this run and the ECO's record run.
+failed") in 45.3 min at the lowest priority, beside this run and the ECO's record run, and on a clean
+clone of ``e35fcaa`` on an otherwise idle machine in 29.6 min.
 
 .. list-table:: Release 1.1 (run P21) against release 1.2 (run P22)
    :header-rows: 1

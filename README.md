@@ -339,12 +339,12 @@ the scripts use and checks that the tools are present.
 | `make eco12-image` | the picture of the patched region |
 | `make signoff` | everything of release 1.1 to the GDS and the views, then the ECO and its views; then `signoff run` of 1.1 and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; then `signoff run` of the ECO (`signoff/jialing_hoc_eco.toml`) and `eco12-report`, `eco12-spare-check`, `eco12-xcheck`, `eco12-scan-sim`, `eco12-layout-check`, `eco12-liberty-check` and `eco12-views-top-check`; fails if any fails |
 
-`make ci` passed ("ci: 8 passed, 0 failed") in 45.3 minutes on a clean clone of commit `98f2e38`, run as
-`.ci/run` with an empty environment and `HOME` at the lowest priority, beside the sign-off runs of
-release 1.2 (run P22 and the ECO's record run, 16 threads between them); release 1.1's clean-clone run
-at `f58376a` took 28.1 minutes beside lighter load. The aim of 20 minutes is not met: the flow through
-placement, with its 15-minute global placement at eight threads, sets the time, and the bench,
-coverage and mutants of both releases run beside it. `make signoff` fails while any of its checks misses, including a miss that
+`make ci` passed ("ci: 8 passed, 0 failed") in 29.6 minutes on a clean clone of commit `e35fcaa`, run
+as `.ci/run` with an empty environment and `HOME` on an otherwise idle machine, and in 45.3 minutes on
+a clean clone of `98f2e38` at the lowest priority beside the sign-off runs of release 1.2. Release
+1.1's run took 28.1 minutes. The aim of 20 minutes is not met: the flow through placement, with its
+15 to 17-minute global placement at eight threads, sets the time, and the bench, coverage and mutants
+of both releases run beside it. `make signoff` fails while any of its checks misses, including a miss that
 `signoff/pending` lists. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
 results repeat exactly at that count.
 
