@@ -32,7 +32,6 @@ coverage:
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/views.mk
--include flow/eco.mk
 
 # The committed vectors must be what the model makes of the committed scenarios.
 cases-check:
@@ -138,24 +137,19 @@ spare-check-broken: final
 	done; \
 	echo "spare-check-broken: the check failed on the six faults, as it must"
 
-# From a clean checkout to the GDS and the hand-off views of release 1.1 and then of the release 1.2
-# ECO, then both sign-offs, which compare the committed views with the rebuilt ones, and the project's
-# own checks and reports on each layout. Every check runs
+# From a clean checkout to the GDS and the hand-off views, then sign-off, which compares the committed
+# views with the rebuilt ones, and the project's own checks and reports on the layout. Every check runs
 # even where an earlier one failed, and the target fails if any did. Sign-off passes with items open
 # only where each is listed in signoff/pending.
-signoff: gds views eco12-synth eco12-views
+signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
 	for check in scan-sim-final xcheck layout-check spare-check liberty-check views-top-check curve-file-report \
 		exception-reach; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run $(ECO12_CONFIG) -j $(THREADS) || failed="$$failed eco12-sign-off"; \
-	for check in eco12-report $(ECO12_CHECKS) $(ECO12_VIEW_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off of releases 1.1 and 1.2 and the project's checks passed"
+	echo "signoff: sign-off and the project's checks passed"
 
 # The test command. The committed views are read into a top level, and the same check is run on a
 # broken copy of them, which it must fail. Their SDC files need the built netlist and SPEF, so they are
@@ -168,8 +162,8 @@ ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory views-abstract-check
 	$(MAKE) --no-print-directory views-abstract-check-broken
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-flow eco12-bench
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function

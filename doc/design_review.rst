@@ -143,7 +143,8 @@ The start-of-frame interrupt of release 1.2 (block plan, section Register map, a
 interface specification*, section Start of frame) was reviewed in the same way, against the block as
 released in 1.1 and the metal-only change that carries it. Bench runs with ``+frame_start`` hold the
 release 1.2 cases, and run on the patched RTL and, in sign-off's gate simulation, on the patched
-layout's netlist.
+layout's netlist. The ``eco12-*`` targets and the ECO sign-off named below are those of the release 1.2
+commit. From release 1.3 on, the change is part of the RTL and the bench runs hold it on main.
 
 .. list-table::
    :header-rows: 1

@@ -467,8 +467,9 @@ Views
 ``make views`` builds the hand-off views from the final layout into ``build/views/``. The text views
 (LEF, Liberty, SDC and the output order) are also committed in ``views/``.
 
-The views of release 1.2 are built by ``make eco12-views`` from the ECO's final layout and committed
-in ``views_1_2/``, and those of release 1.1 stay in ``views/``. The LEF, both SDCs and the output
+The views of release 1.2 were built by ``make eco12-views`` at the release 1.2 commit from the ECO's
+final layout and are committed in ``views_1_2/``, and those of release 1.1 stay in ``views/`` until
+the release 1.3 layout replaces them. The LEF, both SDCs and the output
 order are the same in both releases. The Liberty views differ by at most 0.63 ps (at SS, in the
 tables of ``s_video_tready``) and most tables not at all, and the
 spare map of 1.2 adds a column that names the function of each spare that the change uses. The

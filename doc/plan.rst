@@ -797,29 +797,15 @@ writes, and ``make views`` writes the spare map ``views/jialing_hoc.spares.csv``
 Release 1.2 metal-only change
 -----------------------------
 
-Release 1.2 draws ``STATUS.FRAME_START`` and ``IRQ_ENABLE`` bit 5 on island 24, two units on
-``core_clk`` among the register logic, and changes only the metal and via layers M1 to M5. The RTL, model and
-testbench changes are patches in ``eco/``, which ``make eco12-src`` applies to a copy of the 1.1 sources
-in ``build/eco/src``. That copy is synthesized with the 1.1 settings as the reference that equivalence
-compares the patched layout with.
-
-The ECO stage (``flow/scripts/eco_frame_start.tcl``) reads the 1.1 final database, finds each join from
-1.1 register and port names and fails on one that is missing or is not the cell it was drawn for.
-Every new term joins where the RTL has it, ahead of the register's reset gating: the ``irq_level`` term
-on the AOI21 that applies the reset, and the read term at ``reg_rdata[5]``'s D with the read's own load
-enable (``read_start``) in it, since synthesis merged the read multiplexer and the load enable into one
-cell. The two flops store the inverted bit, because ``SDFHx1`` has ``QN`` only, and a NOR2 of the reset
-and ``scan_mode`` gates both next states, so scan mode holds them at 0. The stage writes the patch
-table (spare, function, each pin's net) and the list of nets whose pins change.
-
-The routing stage (``flow/scripts/eco_route.py``) routes those nets on M2 to M5 with every other net's
-wire held as special wiring, checks the layout with the router's rule checker after each round, and
-routes a net in a violation again with its held neighbour drawn wider near the spot. It fails if any
-held net's wire differs from 1.1 by one shape. The final stage writes the database, DEF and netlist,
-and the GDS is streamed as for 1.1. Sign-off of the ECO (``signoff/jialing_hoc_eco.toml``) holds the
-layout to the 1.1 final database in ``[frozen]``, with no cell added, removed, resized or moved and no
-net rerouted beyond the patch's own, and ``make eco12-views`` writes the 1.2 hand-off views into
-``views_1_2/``. The spare map there names the function of each used spare.
+Release 1.2 drew ``STATUS.FRAME_START`` and ``IRQ_ENABLE`` bit 5 on island 24, two units on
+``core_clk`` among the register logic, and changed only the metal and via layers M1 to M6 and V1 to V5.
+The change was a script on the 1.1 final database. It found each join from 1.1 register and port
+names, joined every new term where the RTL has it, ahead of the register's reset gating, and routed
+the changed nets with every other net's wire held. Its sign-off held the layout to the 1.1 final
+database, with no cell added, removed, resized or moved. That flow, its patches and its sign-off
+configuration are kept at the release 1.2 commit, which rebuilds it. From release 1.3 on, the change
+is part of the RTL, so the layout is built from the sources like any other, and the 1.2 hand-off views
+stay in ``views_1_2/`` as the reference that later views are compared with.
 
 Timing constraints
 ==================
@@ -904,3 +890,10 @@ vector, so the comparison paired different bits. The blend now declares them pac
 comparison's register item passes on the synthesized netlist (run P10). After the freeze, an RTL change
 needs a reason from a report, a review finding or a failing test, and its commit message names that
 reason.
+
+One change has been made since the freeze. Release 1.2 added ``STATUS.FRAME_START`` (bit 5) and its
+enable, ``IRQ_ENABLE`` bit 5, at the SoC's request for a start-of-frame interrupt. It was first built as
+a metal-only change on the release 1.1 layout, with the RTL, model and testbench changes kept as
+patches. For release 1.3, a new layout of the same function, those patches are part of the RTL, model
+and testbench of record, and the test vectors were generated again from the model. The RTL is
+otherwise as frozen.

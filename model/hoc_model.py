@@ -224,6 +224,7 @@ UNDERFLOW = 0x02
 EARLY_SOF = 0x04
 DROPPED = 0x08
 COMMIT_APPLIED = 0x10
+FRAME_START = 0x20
 
 GAIN_STATE_RESET = 0x100000
 GAIN_RESET = 0x1000
@@ -471,10 +472,10 @@ class HocModel:
             if value & 1:
                 self.commit_pending = True
         elif offset == 0x00C:
-            self.status &= ~value & 0x1F
-            self.status_maybe &= ~value & 0x1F
+            self.status &= ~value & 0x3F
+            self.status_maybe &= ~value & 0x3F
         elif offset == 0x010:
-            self.irq_enable = value & 0x1F
+            self.irq_enable = value & 0x3F
         elif offset == 0x014:
             self.underflow_low = 0
             self.underflow_high = 0
@@ -580,6 +581,7 @@ class HocModel:
             self.curve_active = list(self.curve_shadow)
             self.commit_pending = False
             self.status |= COMMIT_APPLIED
+        self.status |= FRAME_START
         self.active_gain = self.pending_gain
         self.start_frame(early=False)
         self.state = "RUN"

@@ -179,6 +179,7 @@ module jialing_hoc (
   logic          ev_underflow;
   logic          ev_early_sof;
   logic          ev_dropped;
+  logic          gain_load;
   logic          act_bypass;
   logic [11:0]   act_frame_height;
   logic [11:0]   act_region_w;
@@ -200,6 +201,7 @@ module jialing_hoc (
     .clk              (core_clk),
     .rst              (rst),
     .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -221,6 +223,7 @@ module jialing_hoc (
     .ev_underflow     (ev_underflow),
     .ev_early_sof     (ev_early_sof),
     .ev_dropped       (ev_dropped),
+    .gain_load        (gain_load),
     .irq_level        (irq_level),
     .act_bypass       (act_bypass),
     .act_frame_height (act_frame_height),
@@ -254,7 +257,6 @@ module jialing_hoc (
   logic        stats_idle;
   logic        gain_start;
   logic        gain_done;
-  logic        gain_load;
   logic        stats_frame_start;
   logic        frame_tag;
   logic        gfx_release;

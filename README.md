@@ -15,13 +15,31 @@ crossing the hub south of the notch. The spare islands are drawn green, and show
 `doc/images/jialing_hoc_spares.png`, the same layout without its wires. The placed trial of run P3 is
 in `doc/images/jialing_hoc_placed.png`.
 
-## Status: release 1.2
+## Status: release 1.3 in progress
 
-This is **release 1.2** of the block. It adds `STATUS.FRAME_START` (bit 5) and its enable,
-`IRQ_ENABLE` bit 5, as a metal-only change to the layout of release 1.1, made on the 1.1 spare cells.
-The RTL, model, testbench, constraints and scripts of 1.1 stay as they are, so `make` still rebuilds
-release 1.1 and its views, and its sign-off still passes; the RTL, model and testbench changes of 1.2
-are patches in `eco/` that `make eco12-src` applies to a copy. The figures below come from run P22: a
+Release 1.3 is a new layout of the release 1.2 function that recovers power at its causes while the
+SoC's top level takes it without change. Its first step is in: the release 1.2 change is now part of
+the RTL, model and testbench of record, the bench vectors were generated again from the model, and the
+testbench, the eight scenarios, the workload's vectors and the power conditions (the `func` mode at
+the typical corner) are locked. The ECO flow of release 1.2 has left this commit, since its base was
+the 1.1 RTL. `make` now builds a new layout of the 1.2 function with the flow of release 1.1. That
+layout is not yet a release: the views in `views/` are still those of release 1.1, so sign-off's
+`rebuilt` check fails on it until the 1.3 views are committed, and `views_1_2/` holds the views that
+the 1.3 views are compared with. The figures in the sections below are those of releases 1.2 and 1.1.
+
+Each release is rebuilt by `make signoff` from its own commit with an empty `build/`:
+
+- release 1.1: commit `fcb8c56` (run P21) gives the 1.1 layout, its views and its sign-off;
+- release 1.2: commit `fe47aa3` builds the 1.1 layout, then the metal-only change on a copy of its
+  final database, and signs off both (run P22, which rebuilt 1.1 byte for byte at eight threads).
+
+## Release 1.2
+
+Release 1.2 adds `STATUS.FRAME_START` (bit 5) and its enable, `IRQ_ENABLE` bit 5, as a metal-only
+change to the layout of release 1.1, made on the 1.1 spare cells. At its commit, the RTL, model,
+testbench, constraints and scripts of 1.1 stayed as they were, so `make` rebuilt release 1.1 and its
+views, and the RTL, model and testbench changes of 1.2 were patches in `eco/` that `make eco12-src`
+applied to a copy. The `eco12-*` targets named in this section are those of that commit. The figures below come from run P22: a
 clean clone of commit `5a2f1ed` with an empty `build/`, on which `make gds` and `make views` rebuilt
 release 1.1 (1 h 35.4 min and 16.9 min at eight threads; final database and DEF byte-identical to
 run P21's). `make signoff` then ran at `6049a92`: it kept every 1.1 stage, resynthesized the patched RTL, ran the
@@ -40,10 +58,7 @@ details.
 
 ### Releases
 
-Each release is rebuilt by `make signoff` from its commit with an empty `build/`. For release 1.2,
-the commits after `fe47aa3` change documents only. From release 1.2 on,
-`make signoff` builds release 1.1 and then the release 1.2 ECO on a copy of its final database, and
-signs off both (`signoff/jialing_hoc.toml` and `signoff/jialing_hoc_eco.toml`).
+For release 1.2, the commits after `fe47aa3` up to `d51fd4e` change documents only.
 
 | Release | Commit | Layout run | What it brought |
 |---|---|---|---|
@@ -262,9 +277,9 @@ What is open and what was not checked (nothing is open in `signoff/pending`):
 ## Hand-off views
 
 `make views` writes the views that chip integration receives from the final database, and
-`doc/integration.rst` says how to place and connect the block with them. The views of release 1.2 are
-written the same way by `make eco12-views` from the ECO's final database and committed in
-`views_1_2/`; those of release 1.1 stay in `views/`. Of the text views, the LEF, both SDCs and the
+`doc/integration.rst` says how to place and connect the block with them. The views of release 1.2 were
+written the same way by `make eco12-views` at the release 1.2 commit from the ECO's final database and
+are committed in `views_1_2/`. Those of release 1.1 stay in `views/` until the 1.3 layout is released. Of the text views, the LEF, both SDCs and the
 output order are the same in both releases, the Liberty views differ by at most 0.63 ps, and the 1.2
 spare map adds the function of each spare that the change uses.
 
@@ -293,9 +308,8 @@ spare map adds the function of each spare that the change uses.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `scripts/` | ORFS synthesis settings, the project's stages from floorplan to GDS and views, checks and reports |
 | `views/` | the text views of release 1.1 for chip integration, as built from the signed-off layout |
-| `views_1_2/` | the text views of release 1.2, built from the ECO's layout |
-| `eco/` | release 1.2 as patches to the RTL, model, testbench and `design.json`, which `make eco12-src` applies to a copy |
-| `signoff/` | sign-off configurations of release 1.1 and of the release 1.2 ECO, the settings common to both, locked limits, pending list |
+| `views_1_2/` | the text views of release 1.2, built from the ECO's layout, which the release 1.3 views are compared with |
+| `signoff/` | sign-off configuration, its common settings, locked limits, pending list |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -309,7 +323,7 @@ the scripts use and checks that the tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, the release 1.2 bench (`signoff run signoff/jialing_hoc_eco.toml --only lock,design,bench`, `make eco12-bench`), synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, the spare islands after global placement, placement and the placed reports under `build/place/reports` |
@@ -329,15 +343,7 @@ the scripts use and checks that the tools are present.
 | `make spare-check` | the spare islands of the final layout against the spare stage's plan: every spare present at its size, inputs tied to the island's own tie cell, outputs open, flops clocked from their domain's tree and on no chain, every class in every island, and each class's largest distance from any cell (at most 30 um outside the SRAM channels); `make spare-check-broken` shows it failing on six faults |
 | `make xcheck` | the four-state reset check of the control outputs (Icarus, on the synthesized netlist) |
 | `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
-| `make eco12-src`, `make eco12-synth` | the release 1.2 sources (the patches in `eco/` applied to a copy in `build/eco/src`, the vectors made again by the patched model) and their synthesis with the 1.1 settings, the reference of the ECO's equivalence check |
-| `make eco12-gds` | the ECO on a copy of the 1.1 final database: the patch on island 24 (`eco12-patch`), the routing of its nets with every other wire held (`eco12-route`), the final database, DEF and netlist, and the GDS under `build/eco/final` |
-| `make eco12-report` | timing of the ECO layout at SS and FF: the block, the patch's own paths and `irq` |
-| `make eco12-views`, `make eco12-views-update` | the release 1.2 views under `build/eco/views`, and their text views copied into `views_1_2/` |
-| `make eco12-spare-check` | the used spares against the patch table and their 1.1 places, every other spare under the 1.1 rules, and each class's reach over the spares left; `make eco12-spare-check-broken` shows it failing on a used spare left on its tie net and an unused one connected |
-| `make eco12-xcheck` | the four-state check of the ECO's netlist with `scan_mode` at 0 and at 1, with both new flops and `irq` known; `make eco12-xcheck-scan-mode-cut` shows it failing on a netlist without the scan_mode term |
-| `make eco12-scan-sim`, `make eco12-layout-check`, `make eco12-liberty-check`, `make eco12-views-top-check` | the 1.1 shift simulation, layout check and view checks on the ECO's layout and views |
-| `make eco12-image` | the picture of the patched region |
-| `make signoff` | everything of release 1.1 to the GDS and the views, then the ECO and its views; then `signoff run` of 1.1 and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; then `signoff run` of the ECO (`signoff/jialing_hoc_eco.toml`) and `eco12-report`, `eco12-spare-check`, `eco12-xcheck`, `eco12-scan-sim`, `eco12-layout-check`, `eco12-liberty-check` and `eco12-views-top-check`; fails if any fails |
+| `make signoff` | everything to the GDS and the views, then `signoff run` and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
 `make ci` passed ("ci: 8 passed, 0 failed") in 29.6 minutes on a clean clone of commit `e35fcaa`, run
 as `.ci/run` with an empty environment and `HOME` on an otherwise idle machine, and in 45.3 minutes on
