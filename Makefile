@@ -151,9 +151,9 @@ signoff: gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off and the project's checks passed"
 
-# The test command. The committed views are read into a top level, and the same check is run on a
-# broken copy of them, which it must fail. Their SDC files need the built netlist and SPEF, so they are
-# timed in make signoff (views-top-check), not here. Bench, coverage and mutants run beside the flow,
+# The test command. The committed views are read into a top level and compared with those of release
+# 1.2, and each check is run on a broken copy, which it must fail. Their SDC files need the built
+# netlist and SPEF, so they are timed in make signoff (views-top-check), not here. Bench, coverage and mutants run beside the flow,
 # which stops after placement.
 # Global placement alone is not legal, so the early sign-off and the floorplan check read the placed
 # database.
@@ -162,8 +162,10 @@ ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory views-abstract-check
 	$(MAKE) --no-print-directory views-abstract-check-broken
+	$(MAKE) --no-print-directory views-release-check-committed
+	$(MAKE) --no-print-directory views-release-check-broken
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function

@@ -214,3 +214,41 @@ views-top-check-old-sdc: views
 		done; \
 	done; \
 	grep -E "^FAIL  view_" $$report; echo "views-top-check-old-sdc: the check failed on the sourced helper, as it must"
+
+# The views of a new layout against those of release 1.2, which the SoC top level takes without change:
+# LEF and pin order equal, every command of the SDC views kept, and no port's timing in any Liberty view
+# worse by more than 2 ps.
+HOC_RELEASE_REFERENCE := $(HOC_ROOT)/views_1_2
+HOC_RELEASE_CHECK := $(HOC_BUILD)/views_release_check
+.PHONY: views-release-check views-release-check-committed views-release-check-broken
+views-release-check: views
+	$(PYTHON) $(HOC_ROOT)/scripts/check_views_release.py --reference $(HOC_RELEASE_REFERENCE) --views $(HOC_VIEWS) \
+		--out $(HOC_RELEASE_CHECK)/build
+
+# The committed views against the same reference. It reads only committed files, so CI runs it.
+views-release-check-committed:
+	$(PYTHON) $(HOC_ROOT)/scripts/check_views_release.py --reference $(HOC_RELEASE_REFERENCE) --views $(HOC_ROOT)/views \
+		--out $(HOC_RELEASE_CHECK)/committed
+
+# The same check must fail on a copy of the reference views with a moved LEF pin, a raised output
+# budget, a late and an early clock-to-output delay moved by 3 ps and a setup requirement 3 ps larger,
+# on each by name and on nothing else. This target passes only if it does.
+views-release-check-broken:
+	@mkdir -p $(HOC_RELEASE_CHECK)
+	$(PYTHON) $(HOC_ROOT)/tests/cases/views_release_broken.py $(HOC_RELEASE_REFERENCE) $(HOC_RELEASE_CHECK)/broken_views
+	@if $(PYTHON) $(HOC_ROOT)/scripts/check_views_release.py --reference $(HOC_RELEASE_REFERENCE) \
+		--views $(HOC_RELEASE_CHECK)/broken_views --out $(HOC_RELEASE_CHECK)/broken > /dev/null; then \
+		echo "views-release-check-broken: the check passed the broken views"; exit 1; \
+	fi; \
+	report=$(HOC_RELEASE_CHECK)/broken/report.txt; \
+	for fault in "lef:pin s_video_tvalid " "sdc_func:[get_ports {m_video_tdata[7]}]" \
+		"liberty_FF.clock_to_output:m_video_tlast:" "liberty_SS_early.clock_to_output:ahb_hrdata[5]:" \
+		"liberty_TT.setup:s_gfx_tdata[64]:"; do \
+		item=$${fault%%:*}; name=$${fault#*:}; \
+		awk -v item="$$item" -v name="$$name" '$$1 == "FAIL" && $$2 == item && index($$0, name) {found = 1} END {exit !found}' \
+			$$report || { echo "views-release-check-broken: $$item did not fail on $$name"; exit 1; }; \
+	done; \
+	failed=$$(awk '$$1 == "FAIL" {print $$2}' $$report | LC_ALL=C sort -u | tr '\n' ' '); \
+	test "$$failed" = "lef liberty_FF.clock_to_output liberty_SS_early.clock_to_output liberty_TT.setup sdc_func " || \
+		{ echo "views-release-check-broken: failed items $$failed, expected the five faults only"; exit 1; }; \
+	grep -E "^FAIL" $$report; echo "views-release-check-broken: the check failed on each of the five faults, as it must"
