@@ -144,8 +144,8 @@ spare-check-broken: final
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in scan-sim-final xcheck layout-check spare-check liberty-check views-top-check curve-file-report \
-		exception-reach; do \
+	for check in check-floorplan scan-sim-final xcheck layout-check spare-check liberty-check views-top-check \
+		curve-file-report exception-reach; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -153,10 +153,10 @@ signoff: gds views
 
 # The test command. The committed views are read into a top level and compared with those of release
 # 1.2, and each check is run on a broken copy, which it must fail. Their SDC files need the built
-# netlist and SPEF, so they are timed in make signoff (views-top-check), not here. Bench, coverage and mutants run beside the flow,
-# which stops after placement.
-# Global placement alone is not legal, so the early sign-off and the floorplan check read the placed
-# database.
+# netlist and SPEF, so they are timed in make signoff (views-top-check), not here. Bench, coverage and
+# mutants run beside the flow, which stops at the floorplan, with ports, macros, grid, taps and scan
+# flops. The early sign-off and the floorplan check read that database, and make signoff checks the
+# placed one.
 ci:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory model-test
@@ -170,9 +170,9 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
-ci-flow: place
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_PLACED_ODB) --out build/signoff_early
-	env HOC_ROOT=$(CURDIR) HOC_CHECK_REPORT=build/flow/check_floorplan.txt \
+ci-flow: floorplan
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_FLOORPLAN)/2_6_scan_swap.odb --out build/signoff_early
+	env HOC_ROOT=$(CURDIR) HOC_CHECK_REPORT=build/flow/check_floorplan.txt HOC_PLACED_DB=none \
 		openroad -exit -no_init -threads $(THREADS) -log build/flow/check_floorplan.log scripts/check_floorplan.tcl
 
 clean:
