@@ -32,3 +32,20 @@ built = "build/views/jialing_hoc.m_video_order.csv"
 [[rebuilt]]
 committed = "views/jialing_hoc.spares.csv"
 built = "build/views/jialing_hoc.spares.csv"
+
+# release 1.2 FRAME_START checks of the bench, each shown failing on a planted RTL bug
+[[fault]]
+patch = "tests/cases/fault_frame_start_early_sof.patch"
+fails = "bench:run/test=ahb,seed=7,frame_start"
+
+[[fault]]
+patch = "tests/cases/fault_frame_start_irq_boundary.patch"
+fails = "bench:run/test=reset_sweep,seed=5,frame_start"
+
+[[fault]]
+patch = "tests/cases/fault_frame_start_enable_reset.patch"
+fails = "bench:run/test=reset_sweep,seed=5,frame_start"
+
+[[fault]]
+patch = "tests/cases/fault_frame_start_read_boundary.patch"
+fails = "bench:run/test=ahb,seed=7,frame_start"
