@@ -323,7 +323,7 @@ the scripts use and checks that the tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), the committed views against those of release 1.2 (`views-release-check-committed`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through the floorplan, `signoff run --early` on the floorplan database, and the floorplan check on it |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, the spare islands after global placement, placement and the placed reports under `build/place/reports` |
@@ -336,12 +336,14 @@ the scripts use and checks that the tools are present.
 | `make views` | the hand-off views under `build/views` (see below) |
 | `make views-update` | copies the text views into `views/`, where sign-off compares them with the rebuilt ones |
 | `make views-abstract-check` | reads the committed views into a top level of one instance: LEF pins against each Liberty view, the link, the notch, the pins' edges, top-level timing; `make views-abstract-check-broken` shows it failing on a broken copy |
+| `make views-release-check` | the built views against `views_1_2/`: LEF and pin order equal, every command of the SDC views kept, and no port's timing in a late or early Liberty view worse by more than 2 ps; `make views-release-check-committed` compares the committed views, and `make views-release-check-broken` shows the check failing on five planted faults |
 | `make views-top-check` | `views-abstract-check`, then each committed SDC view timed on the built netlist and SPEF at SS, TT and FF in sessions that cannot source anything, against the same timing from `constraints/`; `make views-top-check-old-sdc` shows it failing on the SDC views of release 1.0, and `make views-sdc-lost` the SDC stage failing on a derate that `write_sdc` drops and an exception without a reason |
 | `make liberty-check` | times every port group from each corner's late and early Liberty views and from the block, and fails on a difference over 2 ps or 1%; `make liberty-check-late-as-early` shows it failing when the late views stand in for the early ones |
 | `make exception-reach` | the endpoints under each timing exception of both modes on the final layout, by cell pin and startpoint; fails on an exception that reaches nothing, as `make exception-reach-unreached` shows |
 | `make scan-sim-final` | the shift simulation through every chain of the final layout, with the spare flops counted apart; `make scan-sim-spare-on-chain` shows it failing on a chain list that holds a spare flop |
 | `make spare-check` | the spare islands of the final layout against the spare stage's plan: every spare present at its size, inputs tied to the island's own tie cell, outputs open, flops clocked from their domain's tree and on no chain, every class in every island, and each class's largest distance from any cell (at most 30 um outside the SRAM channels); `make spare-check-broken` shows it failing on six faults |
 | `make xcheck` | the four-state reset check of the control outputs (Icarus, on the synthesized netlist) |
+| `make check-floorplan` | outline, notch, pins, macros, layers and scan flops of the floorplan and placed databases |
 | `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
