@@ -236,8 +236,8 @@ hold margin moved the cell area by 2.3%. The ``jialing_hoc_eco`` rows were writt
      - 11,683
      - ``p21_release_1_1.rst``
    * - P22
-     - ``5a2f1ed``, clean clone, ``build/`` empty; ``make signoff`` at @P22_COMMIT@
-     - ``make gds`` in 1 h 35.4 min (1.1 byte for byte as P21), ``make views``, then ``make signoff``: the ECO of release 1.2 and both sign-offs, @P22_SHORT@
+     - ``5a2f1ed``, clean clone, ``build/`` empty; ``make signoff`` at ``6049a92``, brought to ``fe47aa3`` before the ECO's sign-off
+     - ``make gds`` in 1 h 35.4 min (1.1 byte for byte as P21), ``make views``, then ``make signoff``: the ECO of release 1.2 and both sign-offs: SIGNOFF PASS for 1.1 (30 checks) and for the ECO (31 checks), every project check passing
      - +12.7 (sign-off, both releases)
      - 0 (sign-off)
      - +23.1 SS, +18.6 TT, +10.8 FF (sign-off, both releases)
@@ -245,3 +245,13 @@ hold margin moved the cell area by 2.3%. The ``jialing_hoc_eco`` rows were writt
      - 0 router markers; ECO: 0 rule violations at its nets after 3 rounds
      - 11,683
      - ``p22_release_1_2.rst``
+   * - P23
+     - ``fe47aa3`` and ``876466b``, clean clones, ``build/`` empty
+     - release 1.2 rebuilt to its ECO's final database and its sign-off power (60.731 mW), release 1.0.1 to ``make layout-check``; the power breakdown and the skew trace
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not judged
+     - not judged
+     - ``p23_power_breakdown.rst``
