@@ -54,9 +54,9 @@ On the locked workload in ``func`` at TT (44.99 us), sign-off gives 60.73 mW.
      - 0.67
      - 1.1%
    * - combinational logic
-     - 61,482
-     - 13.01
-     - 21.4%
+     - 60,605
+     - 12.93
+     - 21.3%
    * - register clock pins
      - 10,840
      - 5.50
@@ -86,9 +86,9 @@ On the locked workload in ``func`` at TT (44.99 us), sign-off gives 60.73 mW.
      - 0.18
      - 0.3%
    * - hold buffers
-     - 1,714
-     - 0.14
-     - 0.2%
+     - 2,591
+     - 0.22
+     - 0.4%
    * - trunk and balance buffers
      - 5
      - 0.05
@@ -98,9 +98,10 @@ The clock network (trunk, tree, balance buffers and gates) adds up to 7.63 mW, s
 ``clock_power_mw``. Cell leakage is 0.30 mW, of which SLVT cells leak 0.248 mW, LVT 0.047 mW and RVT
 0.004 mW. The SRAM views leak 0.644 mW.
 
-By unit, the graphics path draws 10.65 mW (6.14 mW of logic, 2.99 mW of register clock pins, 1.24 mW
-of register data), the video path 7.52 mW (4.79, 1.49 and 1.03 mW), the curve file 1.62 mW and the
-statistics 1.42 mW. Every other unit draws under 0.2 mW.
+By unit, the graphics path draws about 10.6 mW (6.1 mW of logic, 2.99 mW of register clock pins,
+1.24 mW of register data), the video path 7.5 mW (4.8, 1.49 and 1.03 mW), the curve file 1.6 mW and
+the statistics 1.4 mW. Every other unit draws under 0.2 mW. Repair and hold buffers count in their
+own classes, not in a unit.
 
 Causes
 ======
@@ -122,8 +123,12 @@ Causes
   clock pins draw 0.58 mW.
 - **Leakage.** SLVT cells leak 83% of the cells' 0.30 mW. The target of 0.80 mW in all, with the
   SRAMs' 0.644 mW, leaves the cells 0.16 mW.
-- **Hold buffers.** They draw only 0.14 mW. Of the 1,714 in the final layout, 1,192 drive a scan
-  input, so most fix shift paths between chain neighbours on different branches of the tree.
+- **Hold buffers.** They draw only 0.22 mW. The final layout holds 2,591 of them: 1,714 at the top
+  level, the figure that releases 1.1 and 1.2 gave, and 877 that the repair put inside modules
+  (named ``u_.../hold<n>``), which that count missed. Every one the repair inserted is still there
+  (2,018 at the tree stage, 264 at global route, 309 in the ECO stage). 1,192 of them drive a scan
+  input, 371 drive another hold buffer, so most fix shift paths between chain neighbours on different
+  branches of the tree.
 
 Skew rise from 1.0.1 to 1.1
 ===========================

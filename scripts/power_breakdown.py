@@ -113,7 +113,7 @@ def classify(name, master):
         return "clock tree buffers and inverters"
     if name.startswith("spare_"):
         return "spares"
-    if name.startswith("hold"):
+    if re.match(r"hold\d+$", name.split("/")[-1]):
         return "hold buffers"
     if name.startswith("scan_en_buffer"):
         return "scan enable buffers"
