@@ -108,6 +108,23 @@ layout-check: final
 	env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_REPORT=$(HOC_BUILD)/layout_check/report.txt \
 		scripts/check_layout.sh
 
+# The same check must fail on a baseline whose core_clk mean at SS is 8 ps off, naming that figure, and
+# on the hold buffer entry that the baseline lacks. This target passes only if it does.
+HOC_LAYOUT_SHIFTED := $(HOC_BUILD)/layout_check_shifted
+.PHONY: layout-check-baseline-shifted
+layout-check-baseline-shifted: final
+	@shifted=$$(awk '$$1 == "SS" && $$2 == "core_clk_mean_arrival" {printf "%.1f", $$3}' tests/cases/layout_baseline_shifted.txt); \
+	test -n "$$shifted" || { echo "layout-check-baseline-shifted: the case has no SS core_clk mean"; exit 1; }; \
+	if env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_BASELINE=$(CURDIR)/tests/cases/layout_baseline_shifted.txt \
+		HOC_REPORT=$(HOC_LAYOUT_SHIFTED)/report.txt scripts/check_layout.sh > /dev/null; then \
+		echo "layout-check-baseline-shifted: the check passed the shifted baseline"; exit 1; \
+	fi; \
+	grep -E "^FAIL SS +core_clk_mean_arrival .*, baseline $$shifted ps, " $(HOC_LAYOUT_SHIFTED)/report.txt || \
+		{ echo "layout-check-baseline-shifted: no failure against the SS core_clk mean of $$shifted ps"; exit 1; }; \
+	grep -E "^FAIL area +hold_buffers .*, no baseline entry area hold_buffers " $(HOC_LAYOUT_SHIFTED)/report.txt || \
+		{ echo "layout-check-baseline-shifted: no failure for the missing hold buffer entry"; exit 1; }; \
+	echo "layout-check-baseline-shifted: the check failed on the shifted mean and the missing entry, as it must"
+
 # Spare islands of the final layout against the plan that the spare stage wrote: connections, clocks,
 # chains, mix, area and reach
 HOC_SPARE_CHECK := $(HOC_BUILD)/spare_check

@@ -26,6 +26,12 @@ set start_utilization 53.0
 # Sign-off holds register clock pins to 60 ps at TT. Here it only marks the tree pins above it.
 set slew_mark 60.0
 
+# release 1.3 targets against the release 1.2 baseline
+set skew_target [hoc_limit HOC_SKEW_TARGET 64.5]
+set hold_buffer_limit [hoc_limit HOC_HOLD_BUFFER_LIMIT 1000]
+set arrival_tolerance [hoc_limit HOC_ARRIVAL_TOLERANCE 5.0]
+set baseline_file [expr {[info exists ::env(HOC_BASELINE)] ? $::env(HOC_BASELINE) : "$hoc_root/flow/layout_baseline_1_2.txt"}]
+
 set corner [expr {[info exists ::env(HOC_CORNER)] ? $::env(HOC_CORNER) : ""}]
 set part [expr {$corner eq "" ? "area" : $corner}]
 if {![info exists ::env(HOC_INPUT)]} {
@@ -37,6 +43,7 @@ file mkdir [file dirname $report_file]
 file delete -force $report_file
 
 set results {}
+set figures {}
 set failures 0
 set hoc_clocked_srams {}
 set hoc_unannotated {}
@@ -51,6 +58,48 @@ proc record {verdict name detail} {
 
 proc judge {ok name detail} {
   record [expr {$ok ? "PASS" : "FAIL"}] $name $detail
+}
+
+# Figures for the baseline that check_layout.sh --write-baseline writes
+proc keep_figure {name value} {
+  lappend ::figures "$name $value"
+}
+
+# One entry of the baseline file: part, item and figure on each line. The file is read whole on every
+# call, so that a bad line fails every item that reads it.
+proc hoc_baseline {name} {
+  global baseline_file part
+  if {![file exists $baseline_file]} {
+    error "no baseline file $baseline_file"
+  }
+  set handle [open $baseline_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set entries [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {![regexp {^(area|SS|TT|FF) +(\S+) +(-?[0-9]+(\.[0-9]+)?)$} $line -> entry_part entry_name value]} {
+      error "unparsed line in $baseline_file: $line"
+    }
+    if {[dict exists $entries "$entry_part $entry_name"]} {
+      error "two entries for $entry_part $entry_name in $baseline_file"
+    }
+    dict set entries "$entry_part $entry_name" $value
+  }
+  if {![dict exists $entries "$part $name"]} {
+    error "no baseline entry $part $name in $baseline_file"
+  }
+  return [dict get $entries "$part $name"]
+}
+
+# An item without its baseline figure fails here, with its own figure on the line.
+proc read_baseline {name figure variable {entry ""}} {
+  upvar 1 $variable base
+  if {[catch {hoc_baseline [expr {$entry eq "" ? $name : $entry}]} base]} {
+    record FAIL $name "$figure, $base"
+    return 0
+  }
+  return 1
 }
 
 proc hoc_box_um {box} {
@@ -140,6 +189,36 @@ proc check_vt_mix {} {
     [format "SLVT %.1f%% (%d), LVT %.1f%% (%d), RVT %.1f%% (%d) of %d cells, SLVT limit %g%%" \
        [dict get $shares SL] [dict get $counts SL] [dict get $shares L] [dict get $counts L] \
        [dict get $shares R] [dict get $counts R] $cells $slvt_limit]
+}
+
+# OpenROAD's hold repair names each buffer it inserts hold<n>, and later stages keep the name when
+# they resize or move it. A buffer that the repair puts in its driver's module carries that module's
+# path (u_stats/hold8123), and a count of top-level names alone misses those. A layout without any is
+# taken as a change of that naming, not as a pass.
+proc check_hold_buffers {} {
+  global hold_buffer_limit
+  set masters [dict create]
+  set count 0
+  set inside 0
+  foreach inst [[hoc_block] getInsts] {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName] -> path]} {
+      dict incr masters [[$inst getMaster] getName]
+      incr count
+      if {$path ne ""} {
+        incr inside
+      }
+    }
+  }
+  if {!$count} {
+    record FAIL hold_buffers "no cell named hold<n>, which points to a change in the repair's naming"
+    return
+  }
+  keep_figure hold_buffers $count
+  set mix [join [lmap {master number} [lsort -stride 2 -index 1 -integer -decreasing $masters] {list $master $number}] ", "]
+  set figure [format "%d (%d at the top level, %d inside modules)" $count [expr {$count - $inside}] $inside]
+  if {[read_baseline hold_buffers $figure base]} {
+    judge [expr {$count <= $hold_buffer_limit}] hold_buffers "$figure, baseline $base, limit $hold_buffer_limit ($mix)"
+  }
 }
 
 # One corner at a time. The fast RVT simple cells come in two identical files, and one is read. The
@@ -313,7 +392,7 @@ proc hoc_mean {values} {
 }
 
 proc check_clock {clock slew_handle} {
-  global corner skew_share insertion_limit slew_mark
+  global corner skew_share insertion_limit slew_mark arrival_tolerance skew_target
   set port [get_full_name [get_property [get_clocks $clock] sources]]
   set period [get_property [get_clocks $clock] period]
   set tree [hoc_clock_tree $port]
@@ -363,6 +442,22 @@ proc check_clock {clock slew_handle} {
   set skew_limit [expr {$skew_share * $period}]
   judge [expr {$high - $low <= $skew_limit}] ${clock}_skew \
     [format "%.1f ps, limit %.1f ps (%g%% of %.0f ps)" [expr {$high - $low}] $skew_limit [expr {100 * $skew_share}] $period]
+
+  # release 1.3 targets
+  set skew [expr {$high - $low}]
+  keep_figure ${clock}_mean_arrival [format %.2f $mean]
+  keep_figure ${clock}_skew [format %.2f $skew]
+  if {[read_baseline ${clock}_mean_arrival [format "%.1f ps" $mean] base]} {
+    judge [expr {abs($mean - $base) <= $arrival_tolerance}] ${clock}_mean_arrival \
+      [format "%.1f ps, baseline %.1f ps, limit %.1f to %.1f ps (%+.1f ps)" $mean $base \
+         [expr {$base - $arrival_tolerance}] [expr {$base + $arrival_tolerance}] [expr {$mean - $base}]]
+  }
+  if {$clock eq "core_clk" && $corner eq "SS"} {
+    if {[read_baseline core_clk_skew_target [format "%.1f ps" $skew] base core_clk_skew]} {
+      judge [expr {$skew <= $skew_target}] core_clk_skew_target \
+        [format "%.1f ps, baseline %.1f ps, limit %.1f ps" $skew $base $skew_target]
+    }
+  }
 
   # SRAM clock pins, apart from the registers
   foreach iterm $srams {
@@ -420,7 +515,7 @@ if {![file exists $::env(HOC_INPUT)]} {
   record FAIL database "no database $::env(HOC_INPUT)"
 } elseif {$corner eq ""} {
   read_db $::env(HOC_INPUT)
-  foreach {check name} {check_utilization utilization check_vt_mix vt_mix} {
+  foreach {check name} {check_utilization utilization check_vt_mix vt_mix check_hold_buffers hold_buffers} {
     if {[catch $check message]} {
       record FAIL $name "not measured: $message"
     }
@@ -435,6 +530,7 @@ if {![file exists $::env(HOC_INPUT)]} {
 
 set handle [open $report_file w]
 puts $handle "# $part, $::env(HOC_INPUT)"
+puts $handle "# baseline $baseline_file"
 foreach line $results {
   puts $line
   puts $handle $line
@@ -442,6 +538,11 @@ foreach line $results {
 set verdict [expr {$failures ? "FAIL ($failures)" : "PASS"}]
 puts "check_layout $part: $verdict"
 puts $handle "check_layout $part: $verdict"
+close $handle
+set handle [open [file rootname $report_file].figures.txt w]
+foreach line $figures {
+  puts $handle $line
+}
 close $handle
 if {$failures} {
   exit 1
