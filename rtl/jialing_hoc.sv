@@ -426,39 +426,43 @@ module jialing_hoc (
   );
 
   hoc_sram_256x128 u_linebuf_bank0 (
-    .clk   (core_clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[7:0]),
-    .wdata (bank_wdata[127:0]),
-    .rdata (bank_rdata[127:0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[7:0]),
+    .wdata   (bank_wdata[127:0]),
+    .rdata   (bank_rdata[127:0])
   );
 
   hoc_sram_256x128 u_linebuf_bank1 (
-    .clk   (core_clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[15:8]),
-    .wdata (bank_wdata[255:128]),
-    .rdata (bank_rdata[255:128])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[15:8]),
+    .wdata   (bank_wdata[255:128]),
+    .rdata   (bank_rdata[255:128])
   );
 
   hoc_sram_256x128 u_linebuf_bank2 (
-    .clk   (core_clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[23:16]),
-    .wdata (bank_wdata[383:256]),
-    .rdata (bank_rdata[383:256])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_addr[23:16]),
+    .wdata   (bank_wdata[383:256]),
+    .rdata   (bank_rdata[383:256])
   );
 
   hoc_sram_256x128 u_linebuf_bank3 (
-    .clk   (core_clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[31:24]),
-    .wdata (bank_wdata[511:384]),
-    .rdata (bank_rdata[511:384])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_addr[31:24]),
+    .wdata   (bank_wdata[511:384]),
+    .rdata   (bank_rdata[511:384])
   );
 
   // Statistics and gain
@@ -509,12 +513,13 @@ module jialing_hoc (
   );
 
   hoc_sram_256x64 u_stats_ram (
-    .clk   (core_clk),
-    .ce    (stats_ram_ce),
-    .we    (stats_ram_we),
-    .addr  (stats_ram_addr),
-    .wdata (stats_ram_wdata),
-    .rdata (stats_ram_rdata)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (stats_ram_ce),
+    .we      (stats_ram_we),
+    .addr    (stats_ram_addr),
+    .wdata   (stats_ram_wdata),
+    .rdata   (stats_ram_rdata)
   );
 
   hoc_gain_unit u_gain_unit (

@@ -52,41 +52,53 @@ proc hoc_clock_buffer {name cell x y input output} {
   return $buffer
 }
 
-# SRAM clock pins
-# They leave the clock until the register tree is built. On the port net, the tree builder would give
-# them a macro tree of their own and clock them well ahead of their flops.
+# SRAM clock gates
+# Each SRAM is clocked through a clock gate of its own, enabled by its chip enable. The gate goes to
+# the SRAM's clock pin and stays on core_clk, so the tree builder takes it as a sink like any other
+# gate, and the SRAM is clocked as the gated registers are. The SRAM's own pin on the port net would
+# get a macro tree of its own, well ahead of its flops.
 set core_port_net [[$block findBTerm core_clk] getNet]
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $core_port_net} {
-      set pin $iterm
+  set pin [$inst findITerm clk]
+  set gate ""
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [hoc_is_gate [$driver getInst]]} {
+      set gate [$driver getInst]
     }
   }
-  if {$pin eq ""} {
-    error "SRAM [$inst getName] has no pin on core_clk"
+  if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $core_port_net} {
+    error "SRAM [$inst getName] is not clocked by a clock gate on core_clk"
   }
+  lassign [$pin getAvgXY] found x y
+  $gate setLocation $x $y
   lappend sram_pins $pin
+  lappend sram_gates $gate
 }
-foreach pin $sram_pins {
-  $pin disconnect
-}
-puts "SRAM clock pins taken off core_clk: [llength $sram_pins]"
+puts "SRAM clock gates moved to their clock pins: [llength $sram_gates]"
 
 # clock gates
 # The RTL's gates are the weakest ICG, which gave 240 ps of slew at the slow corner into the trees
 # below them. The stronger LVT gate has the same pins.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set gates {}
+# An SRAM's 25 fF clock pin takes the strongest gate, which gives about 30 ps at SS, as a register
+# gate gives its flops.
+set sram_gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {[hoc_is_gate $inst]} {
+  if {[lsearch -exact $sram_gates $inst] >= 0} {
+    $inst swapMaster $sram_gate_master
+  } elseif {[hoc_is_gate $inst]} {
     $inst swapMaster $gate_master
+  }
+  if {[hoc_is_gate $inst]} {
     lappend gates $inst
   }
 }
-puts "clock gates resized to ICGx4_ASAP7_75t_L: [llength $gates]"
+puts "clock gates resized: [llength $sram_gates] SRAM gates to ICGx8DC_ASAP7_75t_L, [expr {[llength $gates] - [llength $sram_gates]}] others to ICGx4_ASAP7_75t_L"
 
 # Splits the points {x y iterm} at the median of the longer side until each part's bounding box has
 # a half-perimeter of at most $limit dbu.
@@ -106,11 +118,13 @@ proc hoc_partition {points limit {most 16}} {
 
 # gates cloned by location
 # The curve file's shadow-entry and read-port gates each clock one flop in every bit slice, so each
-# gated net spans the whole file (about 120 um). A gate whose registers spread wider than a leaf of
-# the tree is split by location, and each part gets its own gate at its centre, so that the tree
-# builder reaches every part with the same short leaves as an ungated group.
-set gate_span [hoc_to_dbu 30.0]
-set gate_loads 16
+# gated net spans the whole file (about 120 um). A gate whose registers spread over 45 um or number
+# over 32 is split by location, and each part gets its own gate at its centre, so that the tree
+# builder reaches every part with short leaves. Every copy's clock pin is a load of the ungated tree,
+# which switches on every edge, so the parts are as large as the slew at their registers allows. With
+# 30 um and 16 registers the tree held 973 copies, which drew a fifth of the ungated tree's power.
+set gate_span [hoc_to_dbu 45.0]
+set gate_loads 32
 set copies 0
 set cloned 0
 
@@ -125,7 +139,7 @@ proc hoc_free_point {x y} {
   set gate_points($x,$y) 1
   return [list $x $y]
 }
-foreach gate $gates {
+proc hoc_gate_loads {gate} {
   set points {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -133,11 +147,13 @@ foreach gate $gates {
       lappend points [list $x $y $iterm]
     }
   }
-  if {![llength $points]} continue
-  set parts [hoc_partition $points $gate_span $gate_loads]
-  if {[llength $parts] > 1} {
-    incr cloned
-  }
+  return $points
+}
+
+# The gate takes the first part, at its centre, and each other part gets a copy of its own.
+proc hoc_gate_split {gate parts} {
+  global gate_master copies
+  set block [hoc_block]
   set first 1
   foreach part $parts {
     set sum_x 0
@@ -168,7 +184,19 @@ foreach gate $gates {
     }
   }
 }
-puts [format "clock gates split by location (%.0f um): %d gates, %d copies" [hoc_um $gate_span] $cloned $copies]
+
+foreach gate $gates {
+  if {[lsearch -exact $sram_gates $gate] >= 0} continue
+  set points [hoc_gate_loads $gate]
+  if {![llength $points]} continue
+  set parts [hoc_partition $points $gate_span $gate_loads]
+  if {[llength $parts] > 1} {
+    incr cloned
+  }
+  hoc_gate_split $gate $parts
+}
+puts [format "clock gates split by location (%.0f um, %d loads): %d gates, %d copies" [hoc_um $gate_span] \
+        $gate_loads $cloned $copies]
 
 # core_clk root
 # The tree builder puts its first buffer at the centre of its sinks, so the trunk ends there.
@@ -289,17 +317,51 @@ foreach net [$block getNets] {
     }
   }
 }
+# The subtree below the hub that a net belongs to, named by its first buffer
+proc hoc_subtree_root {net} {
+  global hub_net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    if {[$input getNet] eq $hub_net} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A stray stays in its own subtree. Moved to a leaf of the gates' tree, an ungated register would
+# be clocked a gate's delay ahead of the rest (in release 1.1 three were, 30 to 40 ps early, and the
+# earliest of them set the skew at SS).
 set leaves [hoc_leaf_nets]
+set leaf_root {}
+foreach net $leaves {
+  dict set leaf_root [$net getName] [hoc_subtree_root $net]
+}
 set emptied 0
 foreach iterm $strays {
   lassign [$iterm getAvgXY] found x y
+  set root [hoc_subtree_root [$iterm getNet]]
   set best ""
-  foreach net $leaves {
-    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+  foreach own {1 0} {
+    foreach net $leaves {
+      if {$own && $root ne "" && [dict get $leaf_root [$net getName]] ne $root} continue
+      lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
     }
+    if {$best ne ""} break
+    puts "Warning: no leaf of [[$iterm getInst] getName]'s own subtree, any leaf taken"
   }
   set old [$iterm getNet]
   $iterm disconnect
@@ -382,6 +444,30 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts "clock nets split in pass $pass: $split"
 }
 
+# slow gated nets
+# A gated net whose slowest load is over 75 ps at SS is halved along its longer side, and the copy
+# takes its clock from the gate's own leaf. Sign-off holds register clock pins to 60 ps at TT, which
+# is about 80 ps at SS.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![hoc_is_gate $inst] || [lsearch -exact $sram_gates $inst] >= 0} continue
+    set points [hoc_gate_loads $inst]
+    if {[llength $points] < 2} continue
+    set worst 0.0
+    foreach point $points {
+      set pin [hoc_pin [lindex $point 2]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= 75.0} continue
+    hoc_gate_split $inst [hoc_partition $points 1000000000 [expr {([llength $points] + 1) / 2}]]
+    incr split
+  }
+  estimate_parasitics -placement
+  puts "slow gated nets split in pass $pass: $split, copies now $copies"
+  if {!$split} break
+}
+
 proc hoc_register_mean {pins} {
   set total 0.0
   foreach pin $pins {
@@ -439,75 +525,37 @@ foreach subtree $subtrees {
   $iterm connect $net
 }
 
-set core_registers [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"]
-estimate_parasitics -placement
-set target [hoc_register_mean $core_registers]
-
-# SRAM clock pins on the register tree
-# Each SRAM is fed from a net of the ungated tree near its clock pin, through a BUFx12f at the pin,
-# since its 25 fF pin would slow a leaf's flops. Of the nets whose driver lies within 30 um of the
-# pin (or further, if none fits), we take the one that brings the SRAM nearest the registers' mean.
-proc hoc_ungated_nets {net} {
-  set found [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[hoc_is_gate $inst] || ![hoc_is_repeater $inst]} continue
-    set output [[$inst getFirstOutput] getNet]
-    if {$output ne "NULL"} {
-      lappend found {*}[hoc_ungated_nets $output]
-    }
+# insertion held to release 1.2's
+# The SoC's top level balances its clocks to the block's mean insertion, so the tree keeps that of
+# release 1.2: 345.0 ps at SS by this stage's estimate, which routing took to 342.1 ps (run P23).
+# Larger gated nets make the gates slower, so a later mean takes the trunk's buffers, which every
+# register shares, one by one to their SLVT twin.
+proc hoc_core_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  return $found
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set sram_cell BUFx12f_ASAP7_75t_L
-set sram_reach [hoc_to_dbu 30]
-set tree_nets [lrange [hoc_ungated_nets $hub_net] 1 end]
-
-# The net whose driver, plus the buffer's delay, comes nearest the target
-proc hoc_sram_source {pin delay} {
-  global tree_nets sram_reach target
-  set block [hoc_block]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  for {set reach $sram_reach} {$best eq ""} {set reach [expr {2 * $reach}]} {
-    if {$reach > [[$block getDieArea] dx] + [[$block getDieArea] dy]} {
-      error "no net of the register tree can clock [[$pin getInst] getName]"
-    }
-    foreach net $tree_nets {
-      set driver [$net getFirstOutput]
-      lassign [$driver getAvgXY] found x y
-      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-      set error [expr {abs($target - [get_property [hoc_pin $driver] arrival_max_rise] - $delay)}]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $net]
-      }
-    }
-  }
-  return [lindex $best 1]
-}
-
-# The buffer's delay depends on the wire to it, so each SRAM is placed twice: first with a delay of
-# 25 ps, then with the delay that its first source gave.
-set sram_buffers {}
-foreach pin $sram_pins {
-  set sram [$pin getInst]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set name [lindex [split [$sram getName] /] 0]_clock
-  set output [hoc_clock_net $name]
-  set buffer [hoc_clock_buffer ${name}_buffer $sram_cell $pin_x $pin_y [hoc_sram_source $pin 25.0] $output]
-  $pin connect $output
-  lappend sram_buffers $buffer
-}
+set target_mean 345.0
 estimate_parasitics -placement
-foreach pin $sram_pins buffer $sram_buffers {
-  set input [$buffer findITerm A]
-  set delay [expr {[get_property [hoc_pin $pin] arrival_max_rise] - [get_property [hoc_pin $input] arrival_max_rise]}]
-  set net [hoc_sram_source $pin $delay]
-  $input disconnect
-  $input connect $net
-  puts [format "%s clocked from %s, buffer and wire %.1f ps" [[$pin getInst] getName] [$net getName] $delay]
+set mean [hoc_core_mean]
+puts [format "core_clk mean arrival %.1f ps against %.1f ps" $mean $target_mean]
+for {set step 0} {$step < $trunk_steps && $mean > $target_mean} {incr step} {
+  set buffer [$block findInst core_clk_trunk_$step]
+  $buffer swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL]
+  estimate_parasitics -placement
+  set swapped [hoc_core_mean]
+  if {abs($swapped - $target_mean) > abs($mean - $target_mean)} {
+    $buffer swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
+    estimate_parasitics -placement
+    puts [format "core_clk_trunk_$step left LVT: SLVT would give %.1f ps" $swapped]
+    break
+  }
+  set mean $swapped
+  puts [format "core_clk_trunk_$step made SLVT: mean arrival %.1f ps" $mean]
 }
 
 hoc_global_connect
