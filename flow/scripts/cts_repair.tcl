@@ -31,7 +31,7 @@ set_case_analysis 0 [get_ports scan_en]
 # to mend (trial run P19).
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12
+hoc_repair_hold 12
 set_case_analysis 0 [get_ports scan_en]
 
 hoc_global_connect

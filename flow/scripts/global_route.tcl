@@ -40,7 +40,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12
+hoc_repair_hold 12
 set_case_analysis 0 [get_ports scan_en]
 hoc_global_connect
 global_route -start_incremental
