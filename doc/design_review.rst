@@ -203,3 +203,65 @@ commit. From release 1.3 on, the change is part of the RTL and the bench runs ho
      - ``make eco12-xcheck`` (four-state check of the patched netlist with ``scan_mode`` at 0 and
        at 1; ``make eco12-xcheck-scan-mode-cut`` fails on a copy without the term); ``make
        eco12-scan-sim`` (shift through the eight chains of the patched layout)
+
+Release 1.3 power recovery
+==========================
+
+The plan for release 1.3, a new layout of the release 1.2 function that recovers power while the SoC's
+top level takes it without change, was reviewed once by reading, against the block as released in
+1.2. A row whose last column names a run that has not yet passed is marked *open*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan took the SRAMs' 30.8 mW as fixed and all 0.94 mW of leakage as the cells'. In fact
+       15.0 mW is the specification's 3 mW a macro, 15.1 mW the views' energy on every edge of the
+       ungated SRAM clocks and 0.64 mW the views' leakage, so the cells leak about 0.30 mW, and gating
+       the SRAM clocks alone would meet the total on a typical-only estimate.
+     - high
+     - The SRAM clocks are gated by their chip enables, and their saving is counted apart. The
+       targets add the cells' power (``power_mw - macro_power_mw`` at most 27.2 mW) and keep the
+       leakage target, which halves the cells' leakage.
+     - the goals in ``signoff/jialing_hoc.toml``; the breakdown by unit and class of 1.2 (run P23:
+       SRAM clock pins 15.13 mW, cell leakage 0.30 mW) and of 1.3 (*open*)
+   * - W2
+     - Only the bench sources were to be locked, so the power corner or the workload's scenario,
+       vectors and run list could change, and power at SS would read about 57 mW on the same layout.
+     - high
+     - The locked limits fix power to ``func`` at TT, and the lock holds the run list, the scenarios
+       and the workload's vectors with the bench.
+     - ``signoff run --only lock`` in CI; the workload's length (50,606 cycles) beside the power
+       figures in the 1.2 against 1.3 table (*open*)
+   * - W3
+     - The top delivers each clock earlier by our mean insertion. A tree with a level less reaches
+       the output registers 15 to 20 ps earlier at FF, and hold at the encoder's inputs loses it.
+     - high
+     - Each clock's mean arrival stays within 5 ps of 1.2's at SS, TT and FF, the trunk makes up the
+       difference, and no port's timing in the Liberty views gets worse than 1.2's by more than 2 ps.
+     - the layout check's mean arrival against the 1.2 baseline (``make
+       layout-check-baseline-shifted`` fails on a shifted one); ``make views-release-check``
+       (``make views-release-check-broken`` fails on five planted faults) on the 1.3 views (*open*)
+   * - W4
+     - Without the balance buffers the ungated registers, every port register among them, arrive
+       about 65 ps early, past the 44.5 ps port skew limit, and output hold at FF loses about 40 ps.
+     - medium
+     - The balance step stays, and every tree trial is judged on port skew and output hold at FF as
+       well as on power.
+     - sign-off ``clocks`` (port skew) and output hold at FF on each trial's record (*open*)
+   * - W5
+     - Sign-off counts no hold buffers, and its ``clock_skew_ns`` (72.2 ps on 1.2) measures otherwise
+       than the layout check's 76.8 ps, so goals on them could not run or would compare unlike
+       figures.
+     - medium
+     - Goals cover sign-off's power and area figures only. The layout check measures skew at SS,
+       hold buffers and mean arrival against a 1.2 baseline that it wrote itself, and a miss is
+       listed under a key without a colon.
+     - ``make layout-check`` on the 1.2 final layout (run P23: skew and hold buffers fail there, the
+       means pass) and on 1.3 (*open*); ``make layout-check-baseline-shifted``

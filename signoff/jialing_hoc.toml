@@ -49,3 +49,25 @@ fails = "bench:run/test=reset_sweep,seed=5,frame_start"
 [[fault]]
 patch = "tests/cases/fault_frame_start_read_boundary.patch"
 fails = "bench:run/test=ahb,seed=7,frame_start"
+
+# release 1.3 power targets on the locked workload, and the cell area of release 1.2
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.2
+
+[[goal]]
+figure = "clock_power_mw"
+max = 6.4
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.80
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11683
