@@ -6,6 +6,7 @@
 module hoc_reg_bridge (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        req_sync,
   input  logic [11:2] req_addr,
@@ -54,10 +55,17 @@ module hoc_reg_bridge (
   end
 
   // Read data settle one cycle before the acknowledge rises
-  always_ff @(posedge clk) begin
-    if ((state == BUSY) && reg_ready) begin
-      ack_rdata <= reg_rdata;
-    end
+  logic read_data_gclk;
+
+  hoc_clock_gate u_read_data_gate (
+    .clk     (clk),
+    .enable  ((state == BUSY) & reg_ready),
+    .scan_en (scan_en),
+    .gclk    (read_data_gclk)
+  );
+
+  always_ff @(posedge read_data_gclk) begin
+    ack_rdata <= reg_rdata;
   end
 
   always_ff @(posedge clk) begin

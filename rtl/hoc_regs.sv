@@ -441,6 +441,8 @@ module hoc_regs (
   logic [4:0]  status_events;
   logic [4:0]  status_clear;
   logic        underflow_full;
+  logic        underflow_hit;
+  logic        underflow_gclk;
   logic        frame_start_q;
   logic        frame_start_enable_q;
   logic        frame_start_clear;
@@ -448,6 +450,7 @@ module hoc_regs (
   assign status_events = {commit_apply, ev_dropped, ev_early_sof, ev_underflow, ev_frame_done};
   assign status_clear = (write_strobe && (word == ADDR_STATUS)) ? reg_wdata[4:0] : 5'd0;
   assign underflow_full = &underflow_count_q;
+  assign underflow_hit = write_strobe & (word == ADDR_UNDERFLOW);
   assign frame_start_clear = write_strobe & (word == ADDR_STATUS) & reg_wdata[5];
 
   // A commit written in the boundary cycle stays pending for the next boundary
@@ -497,12 +500,19 @@ module hoc_regs (
   end
 
   // A write clears the count, and an underflow in the same cycle counts once
-  always_ff @(posedge clk) begin
+  hoc_clock_gate u_underflow_gate (
+    .clk     (clk),
+    .enable  (rst | underflow_hit | (ev_underflow & ~underflow_full)),
+    .scan_en (scan_en),
+    .gclk    (underflow_gclk)
+  );
+
+  always_ff @(posedge underflow_gclk) begin
     if (rst) begin
       underflow_count_q <= '0;
-    end else if (write_strobe && (word == ADDR_UNDERFLOW)) begin
+    end else if (underflow_hit) begin
       underflow_count_q <= {31'd0, ev_underflow};
-    end else if (ev_underflow && !underflow_full) begin
+    end else begin
       underflow_count_q <= underflow_count_q + 32'd1;
     end
   end
@@ -522,6 +532,9 @@ module hoc_regs (
   logic [31:0] stats_word;
   logic        curve_read_q;
   logic [23:0] curve_rdata_q;
+  logic        curve_read_gclk;
+  logic        read_data_load;
+  logic        read_data_gclk;
 
   always_comb begin
     local_rdata = '0;
@@ -559,21 +572,34 @@ module hoc_regs (
                                 {stats_rd_data[56], 3'd0, stats_rd_data[55:52], 4'd0, stats_rd_data[19:0]};
 
   // The curve shadow is read through a register, since its multiplexer is deep
-  always_ff @(posedge clk) begin
-    if (read_start) begin
-      curve_read_q <= curve_window & curve_present;
-      curve_rdata_q <= shadow_rd_data;
-    end
+  hoc_clock_gate u_curve_read_gate (
+    .clk     (clk),
+    .enable  (read_start),
+    .scan_en (scan_en),
+    .gclk    (curve_read_gclk)
+  );
+
+  always_ff @(posedge curve_read_gclk) begin
+    curve_read_q <= curve_window & curve_present;
+    curve_rdata_q <= shadow_rd_data;
   end
 
-  always_ff @(posedge clk) begin
+  // Read data register
+  assign read_data_load = read_start | ((phase == READ) & curve_read_q) | ((phase == STATS) & stats_rd_done);
+
+  hoc_clock_gate u_read_data_gate (
+    .clk     (clk),
+    .enable  (read_data_load),
+    .scan_en (scan_en),
+    .gclk    (read_data_gclk)
+  );
+
+  always_ff @(posedge read_data_gclk) begin
     if (read_start) begin
       reg_rdata <= local_rdata;
     end else if (phase == READ) begin
-      if (curve_read_q) begin
-        reg_rdata <= {8'd0, curve_rdata_q};
-      end
-    end else if ((phase == STATS) && stats_rd_done) begin
+      reg_rdata <= {8'd0, curve_rdata_q};
+    end else begin
       reg_rdata <= stats_word;
     end
   end

@@ -149,6 +149,7 @@ module jialing_hoc (
   hoc_reg_bridge u_reg_bridge (
     .clk       (core_clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .req_sync  (req_sync),
     .req_addr  (req_addr),
     .req_write (req_write),
