@@ -13,6 +13,7 @@ HOC_DRT_SPEF := $(HOC_ROUTE)/jialing_hoc.extracted.spef
 HOC_ECO_ODB := $(HOC_ROUTE)/jialing_hoc.eco.odb
 HOC_ECO_SPEF := $(HOC_ROUTE)/jialing_hoc.eco_extracted.spef
 HOC_VT_ODB := $(HOC_ROUTE)/jialing_hoc.vt.odb
+HOC_RECOVER_ODB := $(HOC_ROUTE)/jialing_hoc.recover.odb
 HOC_FINAL := $(HOC_BUILD)/final
 HOC_FINAL_ODB := $(HOC_FINAL)/jialing_hoc.odb
 HOC_GDS := $(HOC_FINAL)/jialing_hoc.gds
@@ -24,7 +25,7 @@ HOC_LEFS := $(HOC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(HOC_PLATFORM)/lef/fakeram_256x128.lef $(HOC_PLATFORM)/lef/fakeram_256x64.lef
 HOC_CELL_GDS := $(foreach vt,L R SL,$(HOC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts global-route detail-route eco eco-vt final final-spef gds
+.PHONY: cts global-route detail-route eco eco-vt vt-recover final final-spef gds
 
 # The trees are built on the stitched database. The chains are then put in tree order, and timing
 # is repaired with the trees in place, so that the shift paths get hold repair.
@@ -59,8 +60,15 @@ eco-vt: eco
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_ECO_ODB) HOC_SPEF=$(HOC_ECO_SPEF) HOC_OUTPUT=$(HOC_VT_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.vt.openroad.log $(HOC_SCRIPTS)/eco_vt.tcl
 
-final: eco-vt
-	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_VT_ODB),$(HOC_FINAL_ODB))
+# Cells with slack to spare then take a slower flavour on the same parasitics, to save leakage.
+vt-recover: eco-vt
+	@$(HOC_STAGE) --name vt_recover --stamp $(HOC_RECOVER_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.recover.log \
+		--inputs $(HOC_SCRIPTS)/vt_recover.tcl $(HOC_COMMON) $(HOC_VT_ODB) $(HOC_ECO_SPEF) --outputs $(HOC_RECOVER_ODB) -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_VT_ODB) HOC_SPEF=$(HOC_ECO_SPEF) HOC_OUTPUT=$(HOC_RECOVER_ODB) \
+		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.recover.openroad.log $(HOC_SCRIPTS)/vt_recover.tcl
+
+final: vt-recover
+	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_RECOVER_ODB),$(HOC_FINAL_ODB))
 
 # Parasitics of the final layout, for the reports and views that chip integration reads
 final-spef: final
