@@ -255,3 +255,13 @@ hold margin moved the cell area by 2.3%. The ``jialing_hoc_eco`` rows were writt
      - not judged
      - not judged
      - ``p23_power_breakdown.rst``
+   * - P24
+     - ``4dabeca`` with the SRAM gates, the tree stage of ``ee63d98`` without its trunk step and the kit's hold buffers
+     - ``make gds``, then ``signoff run --only power,slack,clocks`` and the layout check
+     - +10.2 (sign-off)
+     - 0 (sign-off)
+     - +27.6 SS, +17.6 TT, +9.0 FF (sign-off)
+     - none
+     - 0 router markers
+     - not judged
+     - ``p24_power_trial.rst``

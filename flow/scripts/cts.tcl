@@ -558,6 +558,51 @@ for {set step 0} {$step < $trunk_steps && $mean > $target_mean} {incr step} {
   puts [format "core_clk_trunk_$step made SLVT: mean arrival %.1f ps" $mean]
 }
 
+# fabric_clk's tree likewise keeps 1.2's 82.1 ps at SS by this stage's estimate (75.5 ps routed). Its
+# tree has no trunk, so its buffers go to SLVT a level at a time from the root, each level whole.
+proc hoc_fabric_mean {} {
+  set arrivals [lmap pin [get_pins -of_objects [all_registers -clock fabric_clk -edge_triggered] \
+                            -filter "is_register_clock==1"] {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set fabric_target 82.1
+set mean [hoc_fabric_mean]
+puts [format "fabric_clk mean arrival %.1f ps against %.1f ps" $mean $fabric_target]
+set level [list $fabric_net]
+for {set depth 1} {$depth <= 6 && $mean > $fabric_target} {incr depth} {
+  set buffers {}
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![hoc_is_repeater [$iterm getInst]]} continue
+      lappend buffers [$iterm getInst]
+      lappend next [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  if {![llength $buffers]} break
+  set masters {}
+  foreach buffer $buffers {
+    set old [[$buffer getMaster] getName]
+    lappend masters $old
+    regsub {_75t_[LR]$} $old {_75t_SL} fast
+    $buffer swapMaster [$db findMaster $fast]
+  }
+  estimate_parasitics -placement
+  set swapped [hoc_fabric_mean]
+  if {abs($swapped - $fabric_target) > abs($mean - $fabric_target)} {
+    foreach buffer $buffers old $masters {
+      $buffer swapMaster [$db findMaster $old]
+    }
+    estimate_parasitics -placement
+    puts [format "fabric_clk level $depth left as it was: SLVT would give %.1f ps" $swapped]
+    break
+  }
+  set mean $swapped
+  puts [format "fabric_clk level $depth, %d buffers made SLVT: mean arrival %.1f ps" [llength $buffers] $mean]
+  set level $next
+}
+
 hoc_global_connect
 detailed_placement
 check_placement -verbose
