@@ -18,14 +18,57 @@ in `doc/images/jialing_hoc_placed.png`.
 ## Status: release 1.3 in progress
 
 Release 1.3 is a new layout of the release 1.2 function that recovers power at its causes while the
-SoC's top level takes it without change. Its first step is in: the release 1.2 change is now part of
-the RTL, model and testbench of record, the bench vectors were generated again from the model, and the
-testbench, the eight scenarios, the workload's vectors and the power conditions (the `func` mode at
-the typical corner) are locked. The ECO flow of release 1.2 has left this commit, since its base was
-the 1.1 RTL. `make` now builds a new layout of the 1.2 function with the flow of release 1.1. That
-layout is not yet a release: the views in `views/` are still those of release 1.1, so sign-off's
-`rebuilt` check fails on it until the 1.3 views are committed, and `views_1_2/` holds the views that
-the 1.3 views are compared with. The figures in the sections below are those of releases 1.2 and 1.1.
+SoC's top level takes it without change. It is not released yet: `make signoff` on this commit builds
+a 1.3 layout, but its sign-off is not expected to pass, since the views in `views/` are still those
+of release 1.1 (sign-off's `rebuilt` fails until the 1.3 views are committed), and the layout check
+and the goals hold targets that the trial below still misses. `views_1_2/` holds the views that the
+1.3 views are compared with. The figures in the sections after this one are those of releases 1.2
+and 1.1.
+
+Done so far:
+
+- The release 1.2 change is part of the RTL, model and testbench of record, and the vectors were
+  generated again from the model. The testbench, the eight scenarios, the workload's vectors and the
+  power conditions (`func` at TT) are locked. The ECO flow of release 1.2 has left this commit, since
+  its base was the 1.1 RTL. The four checks of 1.2 that were never seen to fail are each shown failing
+  on a planted RTL fault (`[[fault]]` entries, sign-off `faults`: 4 of 4).
+- Run P23 rebuilt release 1.2 (60.731 mW, as released) and broke its power down by unit and class
+  with `scripts/power_breakdown.py`: SRAM clock pins 15.13 mW (the SRAM clocks were not gated), clock
+  tree buffers 5.30 mW, register clock pins 5.50 mW, logic 12.93 mW, gate copies 1.67 mW, cell
+  leakage 0.30 mW (SLVT 0.248 mW). It also traced the core skew rise at SS from 64.5 ps (1.0.1) to
+  76.8 ps (1.1) to three ungated registers that the tree stage moved onto leaves of the gates' tree,
+  a gate's delay early. `runs/p23_power_breakdown.rst` has both.
+- The fixes in the flow and RTL: SRAM clocks gated by their chip enables; gates split at 32
+  registers and 45 um (half the copies); strays kept in their own subtree; the trunk and the
+  fabric tree trimmed to 1.2's mean arrival; the kit's hold buffers in hold repair; the register
+  interface's data registers gated by their load enables; and a threshold-voltage recovery stage
+  after routing that keeps the ports' paths as they are.
+- Checks for the top level's view of the block: `make views-release-check` (views against
+  `views_1_2/`, 2 ps on every Liberty arc) and the layout check's targets against a 1.2 baseline that
+  it wrote itself (skew at SS, hold buffers, mean arrival), each shown failing on a bad input.
+- CI stops at the floorplan, so that it runs in about ten minutes.
+
+Run P24, the first full trial (`runs/p24_power_trial.rst`, before the register gating, the
+recovery stage and the trims), measured:
+
+| Target | Required | Release 1.2 (P23) | Trial (P24) |
+|---|---|---|---|
+| `power_mw` | at most 58.0 mW | 60.73 mW | 45.57 mW |
+| `power_mw - macro_power_mw` | at most 27.2 mW | 29.93 mW | 28.50 mW (missed) |
+| `clock_power_mw` | at most 6.4 mW | 7.63 mW | 5.87 mW |
+| `leakage_power_mw` | at most 0.80 mW | 0.94 mW | 0.94 mW (missed; no recovery stage yet) |
+| core clock skew at SS | at most 64.5 ps | 76.8 ps | 59.4 ps |
+| hold buffers in the final layout | at most 1,000 | 2,591 | 2,377 (missed) |
+| core_clk mean arrival at SS, TT, FF | within 5 ps of 1.2 | 342.1, 258.4, 211.1 ps | 344.8, 259.2, 210.7 ps |
+| fabric_clk mean arrival at SS, TT, FF | within 5 ps of 1.2 | 75.5, 54.5, 42.9 ps | 84.6, 60.6, 47.8 ps (missed) |
+| setup at SS; hold at every corner | met; 10 ps | +12.7 ps; +10.8 ps at FF | +10.2 ps; +9.0 ps at FF (missed) |
+
+Open for release 1.3: a full run with every fix in and its sign-off, the cells' power and leakage
+targets, hold at FF (a skid register into a line buffer's write data, and `s_gfx_tdata[105]`), the
+hold buffer target (half of the buffers sit on scan links, one per link short of the margin), the
+views and their comparison with `views_1_2/`, spare islands and scan chains on the 1.3 layout, and
+the release documents. The figures given for releases 1.1 and 1.2 below count 1,714 hold buffers:
+that count missed the 877 that repair put inside modules, and the full count is 2,591.
 
 Each release is rebuilt by `make signoff` from its own commit with an empty `build/`:
 
@@ -330,7 +373,7 @@ the scripts use and checks that the tools are present.
 | `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
 | `make cts` | clock trees, the chains reordered along them, and timing repair |
 | `make global-route` | global routing with repair on its parasitics |
-| `make gds` | detailed routing, the ECO stage on extracted parasitics, the threshold-voltage ECO on parasitics extracted after it, fill, the final database, DEF and netlist under `build/final`, and the GDS |
+| `make gds` | detailed routing, the ECO stage on extracted parasitics, the threshold-voltage ECO on parasitics extracted after it, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), fill, the final database, DEF and netlist under `build/final`, and the GDS |
 | `make final-image` | the picture of the routed block |
 | `make curve-file-report` | cells, area, SLVT share and worst read-path slack of the curve file on the final layout with extracted parasitics |
 | `make views` | the hand-off views under `build/views` (see below) |
@@ -344,7 +387,10 @@ the scripts use and checks that the tools are present.
 | `make spare-check` | the spare islands of the final layout against the spare stage's plan: every spare present at its size, inputs tied to the island's own tie cell, outputs open, flops clocked from their domain's tree and on no chain, every class in every island, and each class's largest distance from any cell (at most 30 um outside the SRAM channels); `make spare-check-broken` shows it failing on six faults |
 | `make xcheck` | the four-state reset check of the control outputs (Icarus, on the synthesized netlist) |
 | `make check-floorplan` | outline, notch, pins, macros, layers and scan flops of the floorplan and placed databases |
-| `make layout-check` | utilization over the L, the Vt mix, and the clock trees' skew, insertion delay and slews at SS, TT and FF on extracted parasitics |
+| `make layout-check` | utilization over the L, the Vt mix, the hold buffers, and the clock trees' skew, insertion delay, mean arrival and slews at SS, TT and FF on extracted parasitics, with the release 1.3 targets against the 1.2 baseline in `flow/layout_baseline_1_2.txt`; `make layout-check-baseline-shifted` shows it failing on a shifted baseline |
+| `python3 scripts/power_breakdown.py RUN --macro-mw 3.0 --out DIR` | power by unit and class from a sign-off run's per-instance power and activity |
+| `scripts/clock_tree_trace.tcl`, `scripts/clock_tree_summary.py` | every register's clock arrival with the clock cells above it, and its summary (earliest and latest sinks, subtrees) |
+| `scripts/clock_power_estimate.tcl` | the clock network's power at TT on a database before routing, with every gate held open and shut, to compare trees |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
 `make ci` passed ("ci: 8 passed, 0 failed") in 29.6 minutes on a clean clone of commit `e35fcaa`, run
