@@ -46,7 +46,7 @@ Done so far:
 - Checks for the top level's view of the block: `make views-release-check` (views against
   `views_1_2/`, 2 ps on every Liberty arc) and the layout check's targets against a 1.2 baseline that
   it wrote itself (skew at SS, hold buffers, mean arrival), each shown failing on a bad input.
-- CI stops at the floorplan, so that it runs in about ten minutes.
+- CI stops at the floorplan: it passed in 10.8 minutes on a clean clone of `a734b20` on a busy machine.
 
 Run P24, the first full trial (`runs/p24_power_trial.rst`, before the register gating, the
 recovery stage and the trims), measured:
@@ -393,12 +393,11 @@ the scripts use and checks that the tools are present.
 | `scripts/clock_power_estimate.tcl` | the clock network's power at TT on a database before routing, with every gate held open and shut, to compare trees |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
-`make ci` passed ("ci: 8 passed, 0 failed") in 29.6 minutes on a clean clone of commit `e35fcaa`, run
-as `.ci/run` with an empty environment and `HOME` on an otherwise idle machine, and in 45.3 minutes on
-a clean clone of `98f2e38` at the lowest priority beside the sign-off runs of release 1.2. Release
-1.1's run took 28.1 minutes. The aim of 20 minutes is not met: the flow through placement, with its
-15 to 17-minute global placement at eight threads, sets the time, and the bench, coverage and mutants
-of both releases run beside it. `make signoff` fails while any of its checks misses, including a miss that
+`make ci` passed ("ci: 9 passed, 0 failed") in 10.8 minutes on a clean clone of commit `a734b20`,
+run as `.ci/run` with an empty environment and `HOME`, beside a flow run at eight threads and a
+recovery stage at four, so on a busy machine. The aim of 20 minutes is met since CI stops at the
+floorplan; at release 1.2 it took 29.6 minutes on an idle machine, with the flow through placement.
+Synthesis (7.3 minutes here) and the bench, coverage and mutants beside it set the time now. `make signoff` fails while any of its checks misses, including a miss that
 `signoff/pending` lists. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
 results repeat exactly at that count.
 
