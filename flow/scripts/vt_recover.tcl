@@ -229,15 +229,22 @@ proc hoc_pin_cell {pin} {
 # at once into a record, since a swap or a new case analysis frees the timer's paths: the shortfall,
 # the end names, the cells on the path with their delay, the registers at its ends, its cells and
 # nets as database objects, and the pins whose fan-in can move it.
+# An endpoint may lose up to drift ps below the margin, or below its start where that is lower,
+# while it keeps the sign-off requirement (0 for setup, 10 ps for hold). Slower registers load their leaf nets a little less, so
+# a port register's clock, and the port budgets' reference register, move by a few tenths of a ps
+# with no swap on the path itself.
+set drift 0.5
 proc hoc_misses {side scenes margin floors} {
-  global tolerance
+  global tolerance drift
+  set requirement [expr {$side eq "max" ? 0.0 : 10.0}]
   set misses {}
   foreach scene $scenes {
     dict for {end entry} [hoc_endpoints $side $scene $margin] {
       lassign $entry slack path
-      set floor $margin
+      set floor [expr {$margin - $drift >= $requirement ? $margin - $drift : $margin}]
       if {[dict exists $floors $scene,$end]} {
-        set floor [expr {min($floor, [dict get $floors $scene,$end])}]
+        set start [dict get $floors $scene,$end]
+        set floor [expr {min($floor, $start - $drift >= $requirement ? $start - $drift : $start)}]
       }
       if {$slack < $floor - $tolerance} {
         lappend misses [hoc_path_record $path [expr {$floor - $slack}]]
@@ -375,7 +382,7 @@ proc hoc_by_deficit {a b} {
 }
 
 proc hoc_settle {check side scenes margin floors} {
-  global round_masters swap_delay_share
+  global round_masters swap_delay_share blocked
   set undone 0
   for {set pass 1} {$pass <= 100} {incr pass} {
     set misses [hoc_misses $side $scenes $margin $floors]
@@ -436,6 +443,7 @@ proc hoc_settle {check side scenes margin floors} {
     }
     foreach name [dict keys $round_masters] {
       hoc_undo $name
+      dict unset blocked $name
       incr undone
     }
   }
@@ -510,6 +518,7 @@ proc hoc_settle_limits {baseline} {
     puts "limits: [llength $new] new violators stay, the whole round is undone"
     foreach name [dict keys $round_masters] {
       hoc_undo $name
+      dict unset blocked $name
       incr undone
     }
   }
@@ -544,9 +553,67 @@ foreach inst [$block getInsts] {
                                      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]]
 }
 
+# Cells on the ports' paths keep their flavour, registers at the ports included: the SoC's top level
+# times the block by its Liberty views, whose port timing must not get later. The paths run forward
+# from the data inputs and back from the outputs, through logic, to the first registers. The resets
+# and the test inputs are constant in func.
+proc hoc_port_cells {} {
+  set block [hoc_block]
+  set found [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {![regexp {^(core_rst_n|fabric_rst_n|scan_en|scan_mode|scan_in.*)$} [$bterm getName]]} {
+        lappend forward $net
+      }
+    } else {
+      lappend backward $net
+    }
+  }
+  set seen [dict create]
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f[$net getId]]} continue
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      dict set found [$inst getName] 1
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] ne "CLOCK"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b[$net getId]]} continue
+    dict set seen b[$net getId] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    dict set found [$inst getName] 1
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {CLOCK POWER GROUND}} {
+        lappend backward [$input getNet]
+      }
+    }
+  }
+  return $found
+}
+set port_cells [hoc_port_cells]
+
 # candidates
 set candidates [dict create]
-set skipped [dict create clock 0 spare 0 dont_touch 0]
+set skipped [dict create clock 0 spare 0 dont_touch 0 port 0]
 set registers [dict create]
 foreach sta_inst [sta::network_leaf_instances] {
   set inst [sta::sta_to_db_inst $sta_inst]
@@ -554,6 +621,10 @@ foreach sta_inst [sta::network_leaf_instances] {
   if {![string match CORE* [$master getType]] || [hoc_slower [$master getName]] eq ""} continue
   if {[string match spare_* [$inst getName]]} {
     dict incr skipped spare
+    continue
+  }
+  if {[dict exists $port_cells [$inst getName]]} {
+    dict incr skipped port
     continue
   }
   if {[$inst isDoNotTouch]} {
@@ -581,7 +652,8 @@ foreach sta_inst [sta::network_leaf_instances] {
   }
 }
 puts "candidates: [dict size $candidates] cells ([dict size $registers] registers); kept: [dict get $skipped clock]\
-      on clock nets, [dict get $skipped spare] spares, [dict get $skipped dont_touch] other dont_touch"
+      on clock nets, [dict get $skipped spare] spares, [dict get $skipped dont_touch] other dont_touch,\
+      [dict get $skipped port] on the ports' paths"
 
 # A cell whose next flavour has no view or another footprint stays as it is.
 set usable [dict create]
