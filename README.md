@@ -46,7 +46,8 @@ Done so far:
 - Checks for the top level's view of the block: `make views-release-check` (views against
   `views_1_2/`, 2 ps on every Liberty arc) and the layout check's targets against a 1.2 baseline that
   it wrote itself (skew at SS, hold buffers, mean arrival), each shown failing on a bad input.
-- CI stops at the floorplan: it passed in 10.8 minutes on a clean clone of `a734b20` on a busy machine.
+- CI stops at the floorplan: it passed in 10.8 minutes on a clean clone of `a734b20` on a busy
+  machine.
 
 Run P24, the first full trial (`runs/p24_power_trial.rst`, before the register gating, the
 recovery stage and the trims), measured:
