@@ -72,14 +72,11 @@ proc hoc_set_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFHQN*_ASAP7_75t_*}
 }
 
-# Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the sliver rule bars
-# elsewhere. One of them gives the delay of two or three plain buffers, so the repair needs fewer
-# cells. They stay barred for every other repair, which would use them as slow buffers.
+# Hold repair with plain buffers. The kit's hold buffers (HB1xp67 to HB4xp67) cut the count by 8% only
+# in run P24, where most buffers sit on scan links that take one buffer each whatever its delay, and
+# on input port paths they slowed the ports' setup by up to 100 ps at SS in the Liberty views.
 proc hoc_repair_hold {margin} {
-  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $margin
-  set_dont_use $hold_cells
 }
 
 proc hoc_block {} {
