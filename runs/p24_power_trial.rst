@@ -131,8 +131,32 @@ What it showed
 - The cells' power missed by 1.3 mW. This run had no threshold-voltage recovery (SLVT cells draw more
   internal power as well as leakage) and no register gating.
 
+Views against release 1.2
+=========================
+
+``make views`` wrote the trial's hand-off views, and ``scripts/check_views_release.py`` compared them
+with ``views_1_2/``. The LEF abstract and the pin order are byte-equal, and both SDC views keep every
+budget, clock and exception of 1.2 (978 commands each). The Liberty views fail on every corner:
+
+::
+
+   FAIL  liberty_SS.setup            232 ports; worst +103.543 ps at s_gfx_tdata[33]
+   FAIL  liberty_SS.hold             230 ports; worst +57.376 ps at s_gfx_tdata[40]
+   FAIL  liberty_SS.clock_to_output  84 ports; worst +131.640 ps at scan_out[4]
+   FAIL  liberty_SS_early.clock_to_output  84 ports; worst +175.242 ps at m_video_tdata[4]
+   FAIL  liberty_SS.clock_tree_path  2 ports; worst +14.267 ps at core_clk (min_clock_tree_path)
+   FAIL  liberty_FF.setup            232 ports; worst +51.358 ps at s_gfx_tdata[34]
+
+Two causes were read from the paths. The kit's hold buffers sit on input port paths: on
+``s_gfx_tdata[33]`` and ``ahb_hwdata[0]`` an HB4xp67 adds 102 ps at SS before the first register, so
+hold repair is back to plain buffers. And a new layout moves every port path by tens of ps either way,
+since the logic at the ports is placed and repaired afresh; the earliest clock insertion moved by
+14 ps because the skew fix took the three early registers off the gates' tree. Holding the ports to
+1.2's Liberty figures within 2 ps needs the port paths constrained to 1.2's windows in the flow, which
+this trial did not do.
+
 Not checked
 ===========
 
 Sign-off ran only ``power``, ``slack`` and ``clocks`` here. DRC, LVS, the views and the other checks
-were not run on this trial, and its Liberty views were not written.
+were not run on this trial.
