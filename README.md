@@ -40,7 +40,7 @@ Done so far:
   a gate's delay early. `runs/p23_power_breakdown.rst` has both.
 - The fixes in the flow and RTL: SRAM clocks gated by their chip enables; gates split at 32
   registers and 45 um (half the copies); strays kept in their own subtree; the trunk and the
-  fabric tree trimmed to 1.2's mean arrival; the kit's hold buffers in hold repair; the register
+  fabric tree trimmed to 1.2's mean arrival; the register
   interface's data registers gated by their load enables; and a threshold-voltage recovery stage
   after routing that keeps the ports' paths as they are.
 - Checks for the top level's view of the block: `make views-release-check` (views against
@@ -67,8 +67,10 @@ recovery stage and the trims), measured:
 Open for release 1.3: a full run with every fix in and its sign-off, the cells' power and leakage
 targets, hold at FF (a skid register into a line buffer's write data, and `s_gfx_tdata[105]`), the
 hold buffer target (half of the buffers sit on scan links, one per link short of the margin), the
-views and their comparison with `views_1_2/`, spare islands and scan chains on the 1.3 layout, and
-the release documents. The figures given for releases 1.1 and 1.2 below count 1,714 hold buffers:
+views and their comparison with `views_1_2/` (on P24's layout the LEF, pin order and SDC views equal
+1.2's, but every Liberty view fails, by up to 104 ps on input setup at SS: hold buffers on port paths
+and port logic placed afresh, so the flow must hold the port paths to 1.2's windows), spare islands
+and scan chains on the 1.3 layout, and the release documents. The figures given for releases 1.1 and 1.2 below count 1,714 hold buffers:
 that count missed the 877 that repair put inside modules, and the full count is 2,591.
 
 Each release is rebuilt by `make signoff` from its own commit with an empty `build/`:
