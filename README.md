@@ -46,7 +46,7 @@ Done so far:
 - Checks for the top level's view of the block: `make views-release-check` (views against
   `views_1_2/`, 2 ps on every Liberty arc) and the layout check's targets against a 1.2 baseline that
   it wrote itself (skew at SS, hold buffers, mean arrival), each shown failing on a bad input.
-- CI stops at the floorplan: it passed in 10.8 minutes on a clean clone of `a734b20` on a busy
+- CI stops at the floorplan: it passed in 9.1 minutes on a clean clone of `fe608ac` on a busy
   machine.
 
 Run P24, the first full trial (`runs/p24_power_trial.rst`, before the register gating, the
@@ -396,9 +396,9 @@ the scripts use and checks that the tools are present.
 | `scripts/clock_power_estimate.tcl` | the clock network's power at TT on a database before routing, with every gate held open and shut, to compare trees |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
-`make ci` passed ("ci: 9 passed, 0 failed") in 10.8 minutes on a clean clone of commit `a734b20`,
-run as `.ci/run` with an empty environment and `HOME`, beside a flow run at eight threads and a
-recovery stage at four, so on a busy machine. The aim of 20 minutes is met since CI stops at the
+`make ci` passed ("ci: 9 passed, 0 failed") in 9.1 minutes on a clean clone of commit `fe608ac`,
+and in 10.8 minutes on one of `a734b20`, run as `.ci/run` with an empty environment and `HOME`, beside
+a flow run at eight threads, so on a busy machine. The aim of 20 minutes is met since CI stops at the
 floorplan; at release 1.2 it took 29.6 minutes on an idle machine, with the flow through placement.
 Synthesis (7.3 minutes here) and the bench, coverage and mutants beside it set the time now. `make signoff` fails while any of its checks misses, including a miss that
 `signoff/pending` lists. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
