@@ -229,8 +229,9 @@ proc hoc_pin_cell {pin} {
 # at once into a record, since a swap or a new case analysis frees the timer's paths: the shortfall,
 # the end names, the cells on the path with their delay, the registers at its ends, its cells and
 # nets as database objects, and the pins whose fan-in can move it.
-# An endpoint may lose up to drift ps below the margin, or below its start where that is lower,
-# while it keeps the sign-off requirement (0 for setup, 10 ps for hold). Slower registers load their leaf nets a little less, so
+# An endpoint may lose up to drift ps below the margin, while it keeps the sign-off requirement (0 for
+# setup, 10 ps for hold), or below its start where that is lower. An endpoint that starts under the
+# requirement is a miss of an earlier stage, and the final check still reports it. Slower registers load their leaf nets a little less, so
 # a port register's clock, and the port budgets' reference register, move by a few tenths of a ps
 # with no swap on the path itself.
 set drift 0.5
@@ -244,7 +245,7 @@ proc hoc_misses {side scenes margin floors} {
       set floor [expr {$margin - $drift >= $requirement ? $margin - $drift : $margin}]
       if {[dict exists $floors $scene,$end]} {
         set start [dict get $floors $scene,$end]
-        set floor [expr {min($floor, $start - $drift >= $requirement ? $start - $drift : $start)}]
+        set floor [expr {min($floor, $start - $drift)}]
       }
       if {$slack < $floor - $tolerance} {
         lappend misses [hoc_path_record $path [expr {$floor - $slack}]]
