@@ -265,3 +265,13 @@ hold margin moved the cell area by 2.3%. The ``jialing_hoc_eco`` rows were writt
      - 0 router markers
      - not judged
      - ``p24_power_trial.rst``
+   * - P25
+     - ``2677f25`` with the register gating of ``5dfa283`` and the recovery stage of ``3255ea2``
+     - ``make gds`` (the recovery stage run twice, the first stopped), then ``signoff run --only power,slack,size`` and the layout check
+     - +9.5 (sign-off)
+     - 0 (sign-off)
+     - +19.7 SS, +10.3 TT, +4.8 FF (sign-off)
+     - none
+     - 0 router markers
+     - not judged
+     - ``p25_power_trial.rst``
