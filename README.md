@@ -49,29 +49,35 @@ Done so far:
 - CI stops at the floorplan: it passed in 9.1 minutes on a clean clone of `fe608ac` on a busy
   machine.
 
-Run P24, the first full trial (`runs/p24_power_trial.rst`, before the register gating, the
-recovery stage and the trims), measured:
+Two full trials measured the fixes (`runs/p24_power_trial.rst`, `runs/p25_power_trial.rst`). P24 had
+the SRAM gates and the new tree only; P25 added the register gating and the recovery stage.
 
-| Target | Required | Release 1.2 (P23) | Trial (P24) |
-|---|---|---|---|
-| `power_mw` | at most 58.0 mW | 60.73 mW | 45.57 mW |
-| `power_mw - macro_power_mw` | at most 27.2 mW | 29.93 mW | 28.50 mW (missed) |
-| `clock_power_mw` | at most 6.4 mW | 7.63 mW | 5.87 mW |
-| `leakage_power_mw` | at most 0.80 mW | 0.94 mW | 0.94 mW (missed; no recovery stage yet) |
-| core clock skew at SS | at most 64.5 ps | 76.8 ps | 59.4 ps |
-| hold buffers in the final layout | at most 1,000 | 2,591 | 2,377 (missed) |
-| core_clk mean arrival at SS, TT, FF | within 5 ps of 1.2 | 342.1, 258.4, 211.1 ps | 344.8, 259.2, 210.7 ps |
-| fabric_clk mean arrival at SS, TT, FF | within 5 ps of 1.2 | 75.5, 54.5, 42.9 ps | 84.6, 60.6, 47.8 ps (missed) |
-| setup at SS; hold at every corner | met; 10 ps | +12.7 ps; +10.8 ps at FF | +10.2 ps; +9.0 ps at FF (missed) |
+| Target | Required | Release 1.2 (P23) | Trial P24 | Trial P25 |
+|---|---|---|---|---|
+| `power_mw` | at most 58.0 mW | 60.73 mW | 45.57 mW | 43.59 mW |
+| `power_mw - macro_power_mw` | at most 27.2 mW | 29.93 mW | 28.50 mW | 26.53 mW |
+| `clock_power_mw` | at most 6.4 mW | 7.63 mW | 5.87 mW | 5.89 mW |
+| `leakage_power_mw` | at most 0.80 mW | 0.94 mW | 0.94 mW | 0.688 mW |
+| core clock skew at SS | at most 64.5 ps | 76.8 ps | 59.4 ps | 80.3 ps (missed) |
+| hold buffers in the final layout | at most 1,000 | 2,591 | 2,377 (missed) | 2,450 (missed) |
+| core_clk mean arrival at SS, TT, FF | within 5 ps of 1.2 | 342.1, 258.4, 211.1 ps | 344.8, 259.2, 210.7 ps | 354.1, 267.8, 219.4 ps (missed) |
+| fabric_clk mean arrival at SS, TT, FF | within 5 ps of 1.2 | 75.5, 54.5, 42.9 ps | 84.6, 60.6, 47.8 ps (missed) | 75.6, 54.4, 42.7 ps |
+| setup at SS; hold at every corner | met; 10 ps | +12.7 ps; +10.8 ps at FF | +10.2 ps; +9.0 ps at FF (missed) | +9.5 ps; +4.8 ps at FF (missed) |
 
-Open for release 1.3: a full run with every fix in and its sign-off, the cells' power and leakage
-targets, hold at FF (a skid register into a line buffer's write data, and `s_gfx_tdata[105]`), the
-hold buffer target (half of the buffers sit on scan links, one per link short of the margin), the
-views and their comparison with `views_1_2/` (on P24's layout the LEF, pin order and SDC views equal
-1.2's, but every Liberty view fails, by up to 104 ps on input setup at SS: hold buffers on port paths
-and port logic placed afresh, so the flow must hold the port paths to 1.2's windows), spare islands
-and scan chains on the 1.3 layout, and the release documents. The figures given for releases 1.1 and 1.2 below count 1,714 hold buffers:
-that count missed the 877 that repair put inside modules, and the full count is 2,591.
+The power targets are met on P25. The tree is not yet robust: with up to 32 registers a gate, a
+gate's delay varies with its load, which gave 59.4 ps of skew on one placement and 80.3 ps on the
+other, and the trunk step's estimate of the mean arrival misses the routed figure by up to 7 ps
+either way.
+
+Open for release 1.3: a tree whose skew and mean arrival hold on any placement, then a full run and
+its complete sign-off; hold at FF (a skid register into a line buffer's write data, where the ECO
+stage's reroute takes the margin after its repair); the hold buffer target (half of the buffers sit
+on scan links, one per link short of the margin); the views and their comparison with `views_1_2/`
+(on P24's layout the LEF, pin order and SDC views equal 1.2's, but every Liberty view fails, by up to
+104 ps on input setup at SS, from hold buffers on port paths and port logic placed afresh, so the flow
+must hold the port paths to 1.2's windows); spare islands and scan chains on the 1.3 layout; and the
+release documents. The figures given for releases 1.1 and 1.2 below count 1,714 hold buffers: that
+count missed the 877 that repair put inside modules, and the full count is 2,591.
 
 Each release is rebuilt by `make signoff` from its own commit with an empty `build/`:
 
