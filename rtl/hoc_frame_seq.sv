@@ -30,6 +30,7 @@ module hoc_frame_seq (
   output logic        frame_tag,
   output logic        gfx_release,
   output logic        gfx_early_sof,
+  output logic        video_ended,
   output logic        gfx_enable,
   output logic [11:0] next_x,
   output logic [11:0] next_y,
@@ -211,6 +212,9 @@ module hoc_frame_seq (
   assign gfx_enable = ~act_bypass;
   assign gfx_release = (state_q == RELEASE) & (release_count_q == 5'd0) & ~act_bypass;
   assign gfx_early_sof = early_q[0] & ~act_bypass;
+
+  // From the edge that takes the frame's last beat to the release of the next frame
+  assign video_ended = (state_q == DRAIN) | (state_q == GAIN) | (state_q == WAIT) | (state_q == BOUNDARY);
 
   // Position of the next beat, for the reader's skip
   assign next_x = x_q;

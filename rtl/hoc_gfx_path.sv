@@ -23,6 +23,7 @@ module hoc_gfx_path (
   input  logic         gfx_enable,
   input  logic         gfx_release,
   input  logic         gfx_early_sof,
+  input  logic         video_ended,
   input  logic         frame_tag,
   input  logic [11:0]  next_x,
   input  logic [11:0]  next_y,
@@ -140,6 +141,7 @@ module hoc_gfx_path (
     .scan_en       (scan_en),
     .gfx_release   (gfx_release),
     .gfx_early_sof (gfx_early_sof),
+    .video_ended   (video_ended),
     .frame_tag     (frame_tag),
     .next_x        (next_x),
     .next_y        (next_y),
@@ -164,15 +166,20 @@ module hoc_gfx_path (
     .pixel_frame   (pixel_frame)
   );
 
-  // Stage valid bits, and alpha and tags beside the data, G3 to G11
+  // Stage valid bits, and alpha and tags beside the data, G3 to G11. A pixel stays live until a
+  // release or an early start finds it in flight; the queue drops it when it arrives, whatever its
+  // frame tag, since a one-bit tag has its old value again after two starts.
   logic [11:3] valid_q;
+  logic [11:3] live_q;
   logic [32:0] tag [3:11];
 
   always_ff @(posedge clk) begin
     if (clear) begin
       valid_q <= '0;
+      live_q <= '0;
     end else begin
       valid_q <= {valid_q[10:3], pixel_valid};
+      live_q <= {live_q[10:3], pixel_valid} & {9{~(gfx_release | gfx_early_sof)}};
     end
   end
 
@@ -284,6 +291,7 @@ module hoc_gfx_path (
     .gfx_early_sof (gfx_early_sof),
     .issue         (issue),
     .in_valid      (valid_q[11]),
+    .in_live       (live_q[11]),
     .in_color      (gain_result),
     .in_alpha      (tag[11][32:25]),
     .in_y          (tag[11][24:13]),

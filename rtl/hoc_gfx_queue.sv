@@ -14,6 +14,7 @@ module hoc_gfx_queue (
   input  logic        gfx_early_sof,
   input  logic        issue,
   input  logic        in_valid,
+  input  logic        in_live,
   input  logic [59:0] in_color,
   input  logic [7:0]  in_alpha,
   input  logic [11:0] in_y,
@@ -38,12 +39,15 @@ module hoc_gfx_queue (
   logic [4:0]  count_q;
   logic [4:0]  total_q;
 
-  // Pixels of a frame other than the current one are dropped on arrival
+  // Pixels of a frame other than the current one are dropped on arrival, and so are pixels that
+  // were in flight at a release or an early start, which arrive in its cycle or after it
+  logic keep;
   logic write;
   logic arrival_drop;
 
-  assign write = in_valid & (in_frame == frame_tag);
-  assign arrival_drop = in_valid & (in_frame != frame_tag);
+  assign keep = in_live & ~gfx_release & ~gfx_early_sof & (in_frame == frame_tag);
+  assign write = in_valid & keep;
+  assign arrival_drop = in_valid & ~keep;
 
   // Every entry left is of the old frame at a release or an early start. At a release the video
   // has drained, so the queue is flushed at once. After an early start the last pixels of the old

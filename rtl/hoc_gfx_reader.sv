@@ -8,6 +8,7 @@ module hoc_gfx_reader (
   input  logic         scan_en,
   input  logic         gfx_release,
   input  logic         gfx_early_sof,
+  input  logic         video_ended,
   input  logic         frame_tag,
   input  logic [11:0]  next_x,
   input  logic [11:0]  next_y,
@@ -46,6 +47,12 @@ module hoc_gfx_reader (
   logic restart;
 
   assign restart = gfx_release | gfx_early_sof;
+
+  // Starts of frame to pass before one is taken. An early start that comes while the reader still
+  // looks for the previous restart's start of frame leaves that start to the frame that ended, so
+  // the new frame takes the one after it. A release begins a search of its own; the count saturates
+  // at seven.
+  logic [2:0] sof_skip_q;
 
   // Video position, one cycle old
   logic        video_gclk;
@@ -108,6 +115,7 @@ module hoc_gfx_reader (
   logic        seek;
   logic        run;
   logic        start_here;
+  logic        skip_sof;
   logic        running;
   logic        stop;
   logic        land;
@@ -131,10 +139,12 @@ module hoc_gfx_reader (
   assign bank_busy = (desc_valid_q[0] & (desc_bank[0] == bank)) | (desc_valid_q[1] & (desc_bank[1] == bank));
   assign room = ~desc_valid_q[desc_tail_q];
 
-  // In SEEK the start-of-frame word begins the frame, in RUN it stops the reader
+  // In SEEK the start-of-frame word begins the frame, in RUN it stops the reader. Once the video
+  // frame's last beat has been taken, a start of frame is left for the next release.
   assign seek = (state_q == SEEK) & ~restart;
   assign run = (state_q == RUN) & ~restart;
-  assign start_here = seek & sof_here;
+  assign start_here = seek & sof_here & ~video_ended & (sof_skip_q == 3'd0);
+  assign skip_sof = seek & sof_here & ~video_ended & (sof_skip_q != 3'd0) & available;
   assign running = (run & ~sof_here) | start_here;
   assign stop = run & sof_here;
 
@@ -149,7 +159,7 @@ module hoc_gfx_reader (
   assign skip = available & running & late & ~(run & behind & marker_valid);
   assign read_go = available & running & ~late & room & ~bank_busy;
   assign step = skip | read_go;
-  assign marker_pop = (step & marker_here) | pass;
+  assign marker_pop = (step & marker_here) | pass | skip_sof;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -163,7 +173,7 @@ module hoc_gfx_reader (
       line_y_q <= 12'd0;
       word_x_q <= 10'd0;
     end else begin
-      if (step) begin
+      if (step | skip_sof) begin
         read_ptr <= read_ptr + 11'd1;
       end else if (land) begin
         read_ptr <= marker_pos;
@@ -184,6 +194,18 @@ module hoc_gfx_reader (
       end else if (stop) begin
         state_q <= STOP;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear | gfx_release) begin
+      sof_skip_q <= 3'd0;
+    end else if (gfx_early_sof & (state_q == SEEK)) begin
+      if (sof_skip_q != 3'd7) begin
+        sof_skip_q <= sof_skip_q + 3'd1;
+      end
+    end else if (skip_sof) begin
+      sof_skip_q <= sof_skip_q - 3'd1;
     end
   end
 

@@ -262,6 +262,7 @@ module jialing_hoc (
   logic        frame_tag;
   logic        gfx_release;
   logic        gfx_early_sof;
+  logic        video_ended;
   logic        gfx_enable;
   logic [11:0] next_x;
   logic [11:0] next_y;
@@ -296,6 +297,7 @@ module jialing_hoc (
     .frame_tag         (frame_tag),
     .gfx_release       (gfx_release),
     .gfx_early_sof     (gfx_early_sof),
+    .video_ended       (video_ended),
     .gfx_enable        (gfx_enable),
     .next_x            (next_x),
     .next_y            (next_y),
@@ -407,6 +409,7 @@ module jialing_hoc (
     .gfx_enable    (gfx_enable),
     .gfx_release   (gfx_release),
     .gfx_early_sof (gfx_early_sof),
+    .video_ended   (video_ended),
     .frame_tag     (frame_tag),
     .next_x        (next_x),
     .next_y        (next_y),
