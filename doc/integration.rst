@@ -389,9 +389,10 @@ falls.
 
 At power-up both resets are applied together and may be released in either order:
 
-1. The core domain leaves reset on the third rising edge of ``core_clk`` after ``core_rst_n`` rises.
+1. The core domain acts on its inputs from the third rising edge of ``core_clk`` after ``core_rst_n``
+   rises.
    It comes up in ``BYPASS``, waiting for a start of frame, with ``s_gfx_tready`` at 0.
-2. The AHB-Lite master must not start a transfer in the first three ``fabric_clk`` cycles after
+2. The AHB-Lite master must not start a transfer in the first two ``fabric_clk`` cycles after
    ``fabric_rst_n`` rises. Accesses get ERROR until the fabric domain sees the core out of reset, up
    to three ``fabric_clk`` cycles after the core's synchronizer releases.
 3. Software programs the curve entries and settings, clears ``CONTROL.BYPASS`` and writes ``COMMIT``.

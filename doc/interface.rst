@@ -112,25 +112,31 @@ output, so it never depends on ``s_video_tvalid`` in the same cycle.
    * - waiting for a start of frame, beat presented without ``s_video_tuser``
      - 1 for one cycle within three cycles, and the beat is dropped (``STATUS.DROPPED``)
    * - waiting for a start of frame, beat presented with ``s_video_tuser``
-     - 0 until the graphics queue is full or 32 cycles have passed, then 1 (in ``BYPASS``, 1 within
-       four cycles)
+     - 0 until the graphics queue is full or 32 cycles have passed, and not before the output FIFO has
+       room for every beat in flight, then 1 (in ``BYPASS``, 1 within four cycles)
    * - core domain in reset
      - 0
 
 With ``m_video_tready`` held at 1 and a source that is always valid, the block takes one beat every cycle
 from the start-of-frame beat to the end of the frame.
 
+A line has at most 4,096 pixels. In a frame that is composed with graphics, every video line has a
+multiple of four pixels, as every graphics line has, because a graphics line is a whole number of words.
+
 Graphics input
 ==============
 
-``s_gfx_*`` is an AXI4-Stream receiver of 128-bit words, four pixels each, pixel 0 in bits 31:0 with R in
-its low byte and alpha in its high byte. ``s_gfx_tuser`` marks the first word of a graphics frame and
-``s_gfx_tlast`` the last word of each graphics line. The graphics frame is expected to have the video's
+``s_gfx_*`` is an AXI4-Stream receiver of 128-bit words, four pixels each, pixel ``n`` in bits
+``32n+31:32n``. A pixel holds R, G, B and alpha in its bytes 0 to 3. ``s_gfx_tuser`` marks the first word
+of a graphics frame and ``s_gfx_tlast`` the last word of each graphics line, which has at most 4,096
+pixels (1,024 words). The graphics frame is expected to have the video's
 size: ``FRAME_HEIGHT`` lines of as many pixels as the video lines. Other sizes are accepted and give
 transparent pixels where the graphics are missing.
 
 ``s_gfx_tready`` is a register output. It is 1 while the line buffer ring, its skid buffer and the
-marker FIFO have room, and 0 in ``BYPASS`` and during a core reset. The fetch engine can send a graphics
+marker FIFO have room, and 0 in ``BYPASS`` and during a core reset. Entering ``BYPASS`` empties the line
+buffer and the graphics queue, so graphics taken before a ``BYPASS`` frame are discarded. The fetch
+engine can send a graphics
 frame ahead of the video. The ring holds 1,024 words, so it can run up to one 3,840-pixel line and 64
 words ahead.
 
@@ -150,6 +156,7 @@ AHB-Lite slave
 The slave is selected by ``ahb_hsel`` and decodes ``ahb_haddr[11:0]``. A transfer starts in an address
 phase where ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1. Its data phase follows, and write
 data are taken in the first data-phase cycle. IDLE and BUSY transfers get a zero-wait OKAY.
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 whenever no transfer of this slave is in its data phase.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +168,7 @@ data are taken in the first data-phase cycle. IDLE and BUSY transfers get a zero
    * - any access while the core domain is in reset
      - ERROR, two cycles, no effect
    * - register read or write
-     - OKAY after wait states, typically 5 to 8 ``fabric_clk`` cycles
+     - OKAY after 5 to 8 wait states
    * - statistics window read
      - OKAY after the wait states above plus any cycles that the statistics writer and the gain unit
        keep the SRAM, at most about 600 ``core_clk`` cycles
@@ -238,7 +245,8 @@ Where requests meet
    * - ``UNDERFLOW_COUNT`` written in a cycle with an underflow
      - The count becomes 1.
    * - Any access while the core domain is in reset
-     - ERROR, no effect. An access that waits when the core reset begins ends with ERROR.
+     - ERROR, no effect. An access that waits when the core reset begins ends with ERROR, and may or
+       may not have been performed.
    * - Access in the first cycle after the core reset ends
      - Performed as normal once the fabric sees the core out of reset, up to three ``fabric_clk`` cycles
        after the core's synchronizer releases. An access before that gets ERROR.
@@ -256,12 +264,18 @@ Where requests meet
 Resets
 ======
 
-A reset ends for the block when its synchronizer releases, on the third rising edge of the domain's
-clock after the reset input rises. Before that the domain's logic is still in reset. The inputs of the
-domain are ignored, and ``ahb_hreadyout`` stays 1, so an AHB-Lite master must not start a transfer in the
-first three ``fabric_clk`` cycles after ``fabric_rst_n`` rises. The first cycle after a reset ends is the
-fourth rising edge. The ready and valid outputs of the core domain are 0 from the third rising edge of
-``core_clk`` after ``core_rst_n`` falls.
+Each reset input reaches its domain through a two-stage synchronizer on the domain's clock. After the
+reset input rises, the second stage rises on the second rising edge, and the domain's logic acts on its
+inputs from the third rising edge, which is the first cycle after the reset. Up to the second edge the
+inputs are ignored and ``ahb_hreadyout`` stays 1, so an AHB-Lite master must not start a transfer in the
+first two ``fabric_clk`` cycles after ``fabric_rst_n`` rises. For example, a video beat presented on the
+third ``core_clk`` edge after ``core_rst_n`` rises is seen, and a transfer whose address phase is taken
+on the third ``fabric_clk`` edge after ``fabric_rst_n`` rises is answered normally.
+
+After a reset input falls, the domain's logic acts on its inputs up to the second rising edge of its
+clock and is in reset from the third. The ready and valid outputs of the core domain are 0 from the
+third rising edge of ``core_clk`` after ``core_rst_n`` falls, and the ``ahb_*`` inputs are ignored from
+the third rising edge of ``fabric_clk`` after ``fabric_rst_n`` falls.
 
 A core reset alone ends the frame in progress. Beats in flight, graphics in the line buffer and queue,
 statistics in progress, the pending gain and a pending commit are lost, and every register returns to

@@ -33,6 +33,8 @@ Clocks, modes and resets
      - 2.5 ns (400 MHz), asynchronous to ``core_clk``
      - AHB-Lite slave, the fabric half of the register bridge, ``irq``
 
+Both clocks run at their rated periods, in any phase relation.
+
 There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``, both clock ports
 carry the tester's 10 ns shift clock, ``scan_mode`` is 1 and ``scan_en`` is a timed input on that clock.
 Capture runs at functional speed and is covered by ``func`` timing. In ``shift`` the functional ports
@@ -299,7 +301,7 @@ Line buffer
 
 Four ``fakeram_256x128`` banks form a ring of 1,024 words (4,096 pixels). Word ``w`` of the ring is in
 bank ``w mod 4`` at address ``w >> 2``. A graphics word holds four pixels, pixel 0 in bits 31:0, each with
-R in its low byte and alpha in its high byte. The writer writes every accepted word at the next ring
+R, G, B and alpha in its bytes 0 to 3. The writer writes every accepted word at the next ring
 position. The reader reads one word every four cycles. When a write and a read meet on one bank in one
 cycle, the read wins and the write waits in a two-entry skid buffer, which keeps ``s_gfx_tready``
 registered. A word counts as readable only once it is in its bank.
@@ -365,6 +367,7 @@ up to 65,536 pixels reaches. One bank is shown in the ``STATS`` window and read 
 frame writes the other. At the end of each normal frame outside ``BYPASS``, once the statistics have
 drained, the window switches to the bank just written and ``STATS_ROWS`` takes that frame's row flags.
 So after ``STATUS.FRAME_DONE`` the window holds the frame that has just ended, until the next frame ends.
+Entries of regions that the frame did not write hold older values.
 
 Each line accumulates the maximum, sum and covered flag of its segment in a region column and, at each
 region boundary and at the end of the line, adds them to the entry by read-modify-write (a read, then a
