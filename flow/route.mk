@@ -12,6 +12,8 @@ HOC_DRT_ODB := $(HOC_ROUTE)/jialing_hoc.route.odb
 HOC_DRT_SPEF := $(HOC_ROUTE)/jialing_hoc.extracted.spef
 HOC_ECO_ODB := $(HOC_ROUTE)/jialing_hoc.eco.odb
 HOC_ECO_SPEF := $(HOC_ROUTE)/jialing_hoc.eco_extracted.spef
+HOC_HOLD_ODB := $(HOC_ROUTE)/jialing_hoc.hold.odb
+HOC_HOLD_SPEF := $(HOC_ROUTE)/jialing_hoc.hold_extracted.spef
 HOC_VT_ODB := $(HOC_ROUTE)/jialing_hoc.vt.odb
 HOC_RECOVER_ODB := $(HOC_ROUTE)/jialing_hoc.recover.odb
 HOC_FINAL := $(HOC_BUILD)/final
@@ -25,7 +27,7 @@ HOC_LEFS := $(HOC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(HOC_PLATFORM)/lef/fakeram_256x128.lef $(HOC_PLATFORM)/lef/fakeram_256x64.lef
 HOC_CELL_GDS := $(foreach vt,L R SL,$(HOC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts global-route detail-route eco eco-vt vt-recover final final-spef gds
+.PHONY: cts global-route detail-route eco eco-hold eco-vt vt-recover final final-spef gds
 
 # The trees are built on the stitched database. The chains are then put in tree order, and timing
 # is repaired with the trees in place, so that the shift paths get hold repair.
@@ -47,24 +49,33 @@ detail-route: global-route
 eco: detail-route
 	@$(call hoc_openroad_stage,extract,extract.tcl,$(HOC_DRT_ODB),$(HOC_DRT_SPEF))
 	@$(HOC_STAGE) --name eco --stamp $(HOC_ECO_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.eco.log \
-		--inputs $(HOC_SCRIPTS)/eco.tcl $(HOC_COMMON) $(HOC_DRT_ODB) $(HOC_DRT_SPEF) --outputs $(HOC_ECO_ODB) -- \
+		--inputs $(HOC_SCRIPTS)/eco.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_COMMON) $(HOC_DRT_ODB) $(HOC_DRT_SPEF) --outputs $(HOC_ECO_ODB) -- \
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_DRT_ODB) HOC_SPEF=$(HOC_DRT_SPEF) HOC_OUTPUT=$(HOC_ECO_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.eco.openroad.log $(HOC_SCRIPTS)/eco.tcl
 
-# The ECO's own routes are extracted, and the cells of paths within a margin take SLVT, which keeps
-# every wire.
-eco-vt: eco
+# The ECO's own routes are extracted, and hold is repaired again on them, routing only the new
+# buffers' nets.
+eco-hold: eco
 	@$(call hoc_openroad_stage,eco_extract,extract.tcl,$(HOC_ECO_ODB),$(HOC_ECO_SPEF))
+	@$(HOC_STAGE) --name eco_hold --stamp $(HOC_HOLD_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.hold.log \
+		--inputs $(HOC_SCRIPTS)/eco_hold.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_COMMON) $(HOC_ECO_ODB) $(HOC_ECO_SPEF) \
+		--outputs $(HOC_HOLD_ODB) -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_ECO_ODB) HOC_SPEF=$(HOC_ECO_SPEF) HOC_OUTPUT=$(HOC_HOLD_ODB) \
+		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.hold.openroad.log $(HOC_SCRIPTS)/eco_hold.tcl
+
+# Those routes are extracted, and the cells of paths within a margin take SLVT, which keeps every wire.
+eco-vt: eco-hold
+	@$(call hoc_openroad_stage,hold_extract,extract.tcl,$(HOC_HOLD_ODB),$(HOC_HOLD_SPEF))
 	@$(HOC_STAGE) --name eco_vt --stamp $(HOC_VT_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.vt.log \
-		--inputs $(HOC_SCRIPTS)/eco_vt.tcl $(HOC_COMMON) $(HOC_ECO_ODB) $(HOC_ECO_SPEF) --outputs $(HOC_VT_ODB) -- \
-		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_ECO_ODB) HOC_SPEF=$(HOC_ECO_SPEF) HOC_OUTPUT=$(HOC_VT_ODB) \
+		--inputs $(HOC_SCRIPTS)/eco_vt.tcl $(HOC_COMMON) $(HOC_HOLD_ODB) $(HOC_HOLD_SPEF) --outputs $(HOC_VT_ODB) -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_HOLD_ODB) HOC_SPEF=$(HOC_HOLD_SPEF) HOC_OUTPUT=$(HOC_VT_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.vt.openroad.log $(HOC_SCRIPTS)/eco_vt.tcl
 
 # Cells with slack to spare then take a slower flavour on the same parasitics, to save leakage.
 vt-recover: eco-vt
 	@$(HOC_STAGE) --name vt_recover --stamp $(HOC_RECOVER_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.recover.log \
-		--inputs $(HOC_SCRIPTS)/vt_recover.tcl $(HOC_COMMON) $(HOC_VT_ODB) $(HOC_ECO_SPEF) --outputs $(HOC_RECOVER_ODB) -- \
-		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_VT_ODB) HOC_SPEF=$(HOC_ECO_SPEF) HOC_OUTPUT=$(HOC_RECOVER_ODB) \
+		--inputs $(HOC_SCRIPTS)/vt_recover.tcl $(HOC_COMMON) $(HOC_VT_ODB) $(HOC_HOLD_SPEF) --outputs $(HOC_RECOVER_ODB) -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_VT_ODB) HOC_SPEF=$(HOC_HOLD_SPEF) HOC_OUTPUT=$(HOC_RECOVER_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.recover.openroad.log $(HOC_SCRIPTS)/vt_recover.tcl
 
 final: vt-recover

@@ -1,5 +1,6 @@
 # Timing repair of the detailed-routed jialing_hoc on parasitics extracted from its wires
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
+source $::env(HOC_ROOT)/flow/scripts/eco_common.tcl
 
 proc hoc_timing_summary {} {
   hoc_corner_slacks
@@ -18,24 +19,7 @@ hoc_read_parasitics $::env(HOC_SPEF)
 puts "before repair, extracted"
 hoc_timing_summary
 
-# Each net's pins and each cell's place and master, to find what the repair touches
-proc hoc_snapshot {} {
-  set cells {}
-  foreach inst [[hoc_block] getInsts] {
-    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  set nets {}
-  foreach net [[hoc_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $cells $nets]
-}
-lassign [hoc_snapshot] cells_before nets_before
+set snapshot [hoc_snapshot]
 
 # Slews first, with 10% to spare, since the new routes took four copied gates' enables from under
 # the limit to 328 ps at sign-off (run P13). Then setup with 5 ps to spare, since a gate's enable
@@ -64,25 +48,8 @@ check_placement -verbose
 # Nets whose pins changed, moved or were resized are counted. The router then routes every signal net
 # again on the guides: routing only those nets stopped with DRT-1231 (no access point) on a scan
 # enable pin of a net that the repair had not touched.
-lassign [hoc_snapshot] cells_after nets_after
-set touched_cells 0
-set dirty {}
-dict for {name state} $cells_after {
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-  incr touched_cells
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] 1
-    }
-  }
-}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set dirty $name 1
-  }
-}
-puts "eco: $touched_cells cells added, moved or resized, [dict size $dirty] nets changed"
+lassign [hoc_touched $snapshot [hoc_snapshot]] touched_cells dirty
+puts "eco: $touched_cells cells added, moved or resized, [llength $dirty] nets changed"
 global_route -end_incremental
 set destroyed 0
 foreach net [$block getNets] {
@@ -100,25 +67,4 @@ set drc_report $output_base.drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -output_maze $output_base.maze.log -verbose 1
 
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $handle
-}
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend open_nets [$net getName]
-  }
-}
-hoc_write
-puts "eco: $markers router markers, [llength $open_nets] nets without wires"
-if {[llength $open_nets]} {
-  error "nets without wires: [lrange $open_nets 0 19]"
-}
+hoc_route_result eco $drc_report

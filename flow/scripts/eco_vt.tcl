@@ -6,11 +6,12 @@
 # parasitics extracted after the ECO, read the same -6.8 ps. Here every logic cell on a path within
 # the margin at the slow corner takes its SLVT flavour. The flavours share their footprint and pins
 # (the kit's LEFs differ only in the implant layers), so no wire changes and the routes stay as
-# they are. A swap that takes a hold path at the fast corner below its margin is undone.
+# they are. A swap on a hold path under 12 ps at the fast corner is undone, the margin to which every
+# repair stage works.
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 
 set setup_margin 10
-set hold_margin 3
+set hold_margin 12
 
 set hoc_corners {slow fast}
 hoc_load
