@@ -7,7 +7,7 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report scan scan-sim \
-	scan-sim-final scan-sim-spare-on-chain xcheck layout-check signoff clean \
+	scan-sim-final scan-sim-spare-on-chain xcheck layout-check hold-check signoff clean \
 	exception-reach exception-reach-unreached
 
 all: place
@@ -109,13 +109,14 @@ layout-check: final
 		scripts/check_layout.sh
 
 # The same check must fail on a baseline whose core_clk mean at SS is 8 ps off, naming that figure, and
-# on the hold buffer entry that the baseline lacks. This target passes only if it does.
+# on the hold buffer entry that the baseline lacks, with no miss taken as listed. This target passes
+# only if it does.
 HOC_LAYOUT_SHIFTED := $(HOC_BUILD)/layout_check_shifted
 .PHONY: layout-check-baseline-shifted
 layout-check-baseline-shifted: final
 	@shifted=$$(awk '$$1 == "SS" && $$2 == "core_clk_mean_arrival" {printf "%.1f", $$3}' tests/cases/layout_baseline_shifted.txt); \
 	test -n "$$shifted" || { echo "layout-check-baseline-shifted: the case has no SS core_clk mean"; exit 1; }; \
-	if env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_BASELINE=$(CURDIR)/tests/cases/layout_baseline_shifted.txt \
+	if env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_BASELINE=$(CURDIR)/tests/cases/layout_baseline_shifted.txt HOC_PENDING=/dev/null \
 		HOC_REPORT=$(HOC_LAYOUT_SHIFTED)/report.txt scripts/check_layout.sh > /dev/null; then \
 		echo "layout-check-baseline-shifted: the check passed the shifted baseline"; exit 1; \
 	fi; \
@@ -124,6 +125,29 @@ layout-check-baseline-shifted: final
 	grep -E "^FAIL area +hold_buffers .*, no baseline entry area hold_buffers " $(HOC_LAYOUT_SHIFTED)/report.txt || \
 		{ echo "layout-check-baseline-shifted: no failure for the missing hold buffer entry"; exit 1; }; \
 	echo "layout-check-baseline-shifted: the check failed on the shifted mean and the missing entry, as it must"
+
+# Hold at SS, TT and FF in both modes on the final layout's extracted parasitics, against the 10 ps
+# that timing inside a top level needs. Sign-off judges hold against 0.
+HOC_HOLD_CHECK := $(HOC_BUILD)/hold_check
+HOC_HOLD_ENV := env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_SPEF=$(HOC_FINAL_SPEF)
+.PHONY: hold-check hold-check-broken
+hold-check: final-spef
+	@$(HOC_HOLD_ENV) HOC_REPORT=$(HOC_HOLD_CHECK)/report.txt scripts/check_hold.sh
+
+# The same check must fail at FF in func once the worst hold path's capture clock comes 30 ps late,
+# naming that endpoint. This target passes only if it does.
+hold-check-broken: final-spef
+	@mkdir -p $(HOC_HOLD_CHECK)
+	@if $(HOC_HOLD_ENV) HOC_BREAK=$(CURDIR)/tests/cases/hold_broken.tcl HOC_CORNER=FF HOC_MODE=func \
+		HOC_REPORT=$(HOC_HOLD_CHECK)/broken.txt openroad -exit -no_init -threads 2 scripts/check_hold.tcl \
+		> $(HOC_HOLD_CHECK)/broken.log 2>&1; then \
+		echo "hold-check-broken: the check passed the spoiled timing"; exit 1; \
+	fi; \
+	endpoint=$$(sed -n "s/^hold_broken: \([^ ]*\) .*/\1/p" $(HOC_HOLD_CHECK)/broken.log); \
+	test -n "$$endpoint" || { echo "hold-check-broken: the fault was not made, see $(HOC_HOLD_CHECK)/broken.log"; exit 1; }; \
+	grep -F -- "$$endpoint" $(HOC_HOLD_CHECK)/broken.txt | grep "^FAIL FF func  hold " || \
+		{ echo "hold-check-broken: no hold failure for $$endpoint"; cat $(HOC_HOLD_CHECK)/broken.txt; exit 1; }; \
+	echo "hold-check-broken: the check failed on the late capture clock of $$endpoint, as it must"
 
 # Spare islands of the final layout against the plan that the spare stage wrote: connections, clocks,
 # chains, mix, area and reach
@@ -161,8 +185,8 @@ spare-check-broken: final
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in check-floorplan scan-sim-final xcheck layout-check spare-check liberty-check views-top-check \
-		curve-file-report exception-reach; do \
+	for check in check-floorplan scan-sim-final xcheck layout-check hold-check hold-check-broken spare-check \
+		liberty-check views-top-check curve-file-report exception-reach; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -171,9 +195,8 @@ signoff: gds views
 # The test command. The committed views are read into a top level and compared with those of release
 # 1.2, and each check is run on a broken copy, which it must fail. Their SDC files need the built
 # netlist and SPEF, so they are timed in make signoff (views-top-check), not here. Bench, coverage and
-# mutants run beside the flow, which stops at the floorplan, with ports, macros, grid, taps and scan
-# flops. The early sign-off and the floorplan check read that database, and make signoff checks the
-# placed one.
+# mutants run beside the flow through placement. The early sign-off and the floorplan check read the
+# placed database.
 ci:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory model-test
@@ -187,9 +210,9 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
-ci-flow: floorplan
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_FLOORPLAN)/2_6_scan_swap.odb --out build/signoff_early
-	env HOC_ROOT=$(CURDIR) HOC_CHECK_REPORT=build/flow/check_floorplan.txt HOC_PLACED_DB=none \
+ci-flow: place
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_PLACED_ODB) --out build/signoff_early
+	env HOC_ROOT=$(CURDIR) HOC_CHECK_REPORT=build/flow/check_floorplan.txt \
 		openroad -exit -no_init -threads $(THREADS) -log build/flow/check_floorplan.log scripts/check_floorplan.tcl
 
 clean:
