@@ -65,8 +65,7 @@ floorplan: synth
 	@$(call hoc_openroad_stage,pdn,pdn.tcl,$(HOC_FLOORPLAN)/2_4_tapcell.odb,$(HOC_FLOORPLAN)/2_5_pdn.odb)
 	@$(call hoc_openroad_stage,scan_swap,scan_swap.tcl,$(HOC_FLOORPLAN)/2_5_pdn.odb,$(HOC_FLOORPLAN)/2_6_scan_swap.odb)
 
-# CI stops before this. The shift constraints are read on their own, and global placement reads the functional
-# ones. Both fail on unconstrained endpoints and SDC names that match nothing, and global placement on
+# The shift constraints are read on their own, and global placement reads the functional ones. Both fail on unconstrained endpoints and SDC names that match nothing, and global placement on
 # illegal macros and unconnected supply pins as well.
 global-place: floorplan
 	@$(HOC_STAGE) --name shift_constraints --stamp $(HOC_PLACE)/shift_constraints.txt.stamp \

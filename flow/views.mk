@@ -223,12 +223,12 @@ HOC_RELEASE_CHECK := $(HOC_BUILD)/views_release_check
 .PHONY: views-release-check views-release-check-committed views-release-check-broken
 views-release-check: views
 	$(PYTHON) $(HOC_ROOT)/scripts/check_views_release.py --reference $(HOC_RELEASE_REFERENCE) --views $(HOC_VIEWS) \
-		--out $(HOC_RELEASE_CHECK)/build
+		--pending $(HOC_ROOT)/signoff/pending --out $(HOC_RELEASE_CHECK)/build
 
 # The committed views against the same reference. It reads only committed files, so CI runs it.
 views-release-check-committed:
 	$(PYTHON) $(HOC_ROOT)/scripts/check_views_release.py --reference $(HOC_RELEASE_REFERENCE) --views $(HOC_ROOT)/views \
-		--out $(HOC_RELEASE_CHECK)/committed
+		--pending $(HOC_ROOT)/signoff/pending --out $(HOC_RELEASE_CHECK)/committed
 
 # The same check must fail on a copy of the reference views with a moved LEF pin, a raised output
 # budget, a late and an early clock-to-output delay moved by 3 ps and a setup requirement 3 ps larger,

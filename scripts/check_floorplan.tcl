@@ -480,10 +480,8 @@ if {$block eq "NULL"} {
   check_scan $block floorplan
 }
 
-# placed design, which CI does not build
-if {$placed_db eq "none"} {
-  record SKIP placed "no placed database given (HOC_PLACED_DB=none)"
-} elseif {[set block [open_block $placed_db]] eq "NULL"} {
+# placed design
+if {[set block [open_block $placed_db]] eq "NULL"} {
   record FAIL database "no placed database $placed_db"
 } else {
   set notch [check_outline $block placed]

@@ -42,8 +42,17 @@ run_part TT TT &
 run_part FF FF &
 wait
 
+# A miss listed in signoff/pending under layout-check/PART/ITEM is reported as open and not counted.
+# A listed item that no longer misses fails, so that the list stays true.
+pending_file=${HOC_PENDING:-$HOC_ROOT/signoff/pending}
+pending_reason() {
+  [[ -f $pending_file ]] || return 0
+  awk -v key="$1" '$1 == key {sub(/^[^ \t]+[ \t]+/, ""); print; exit}' "$pending_file"
+}
+
 # summary
 failures=0
+listed_missed=()
 {
   echo "# jialing_hoc layout check of $HOC_INPUT"
   echo "# baseline $HOC_BASELINE"
@@ -63,19 +72,37 @@ failures=0
       continue
     fi
     printf -v tag "%-4s" "$part"
-    grep -v -E "^(#|check_layout )" "$file" | sed "s/^\([A-Z]*\) */\1 $tag /"
+    while read -r verdict name detail; do
+      key=layout-check/$part/$name
+      reason=$(pending_reason "$key")
+      if [[ $verdict == FAIL && -n $reason ]]; then
+        printf "OPEN %-4s %-22s %s (listed in signoff/pending as %s: %s)\n" "$part" "$name" "$detail" "$key" "$reason"
+        listed_missed+=("$key")
+        continue
+      fi
+      printf "%s %-4s %-22s %s\n" "$verdict" "$part" "$name" "$detail"
+      [[ $verdict == FAIL ]] && failures=$((failures + 1))
+    done < <(grep -v -E "^(#|check_layout )" "$file")
     for name in $names; do
       if ! grep -q -E "^[A-Z]+ +$name " "$file"; then
         printf "FAIL %-4s %-22s %s\n" "$part" "$name" "no figure"
         failures=$((failures + 1))
       fi
     done
-    failures=$((failures + $(grep -c "^FAIL" "$file")))
     if [[ $(cat "$folder/$part.status") != 0 ]] && ! grep -q "^FAIL" "$file"; then
       printf "FAIL %-4s %-22s %s\n" "$part" status "the session ended with $(cat "$folder/$part.status")"
       failures=$((failures + 1))
     fi
   done
+  if [[ -f $pending_file ]]; then
+    while read -r key _; do
+      [[ $key == layout-check/* ]] || continue
+      if [[ " ${listed_missed[*]} " != *" $key "* ]]; then
+        printf "FAIL %-4s %-22s %s\n" "list" "$key" "listed in signoff/pending, but the check does not miss it"
+        failures=$((failures + 1))
+      fi
+    done < "$pending_file"
+  fi
   if ((failures)); then
     echo "check_layout: FAIL ($failures)"
   else

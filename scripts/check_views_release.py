@@ -336,16 +336,42 @@ class View:
 
 # Reports
 
+# A miss listed in the pending file under views-release-check/ITEM is reported as open and not counted.
+PENDING_PREFIX = "views-release-check/"
+
+
+def read_pending(path):
+    listed = {}
+    if path is None:
+        return listed
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith(PENDING_PREFIX):
+                listed[fields[0][len(PENDING_PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
+    return listed
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.lines = []
         self.failures = 0
+        self.pending = pending or {}
+        self.open_items = set()
 
     def add(self, state, item, detail):
+        if state == "FAIL" and item in self.pending:
+            state = "OPEN"
+            self.open_items.add(item)
         line = f"{state:5} {item:34} {detail}"
         self.lines.append(line)
         print(line, flush=True)
         self.failures += state == "FAIL"
+
+    def listed_without_miss(self):
+        """A listed item that no longer misses fails, so that the list stays true."""
+        for item in sorted(set(self.pending) - self.open_items):
+            self.add("FAIL", PENDING_PREFIX + item, "listed as pending, but the check does not miss it")
 
     def verdict(self, passed, item, detail, problems=()):
         self.add("PASS" if passed and not problems else "FAIL", item, detail)
@@ -699,9 +725,10 @@ def main():
     parser.add_argument("--reference", default="views_1_2", help="folder of the reference release's views")
     parser.add_argument("--views", default="build/views", help="folder of the views to check")
     parser.add_argument("--out", default="build/views_release_check")
+    parser.add_argument("--pending", help="list of open items (signoff/pending); without it every miss fails")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
-    report = Report()
+    report = Report(read_pending(options.pending))
     report.info("folders", f"reference {os.path.abspath(options.reference)}, views {os.path.abspath(options.views)}")
 
     libraries = [(corner, early, f"jialing_hoc_{corner}{'_early' if early else ''}.lib")
@@ -745,6 +772,7 @@ def main():
         for row in rows:
             handle.write("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
     report.info("table", table)
+    report.listed_without_miss()
 
     result = f"CHECK_VIEWS_RELEASE: {'FAIL' if report.failures else 'PASS'}"
     report.lines.append(result)
