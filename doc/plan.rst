@@ -278,9 +278,11 @@ at ``x = 0``.
 
 The fetch engine is expected to send one graphics frame for each video frame. A graphics frame whose
 start arrives while the reader is still looking for one after a release is taken for the video frame in
-progress, and its lines meet the video lines of the same number, since the reader skips the lines that
-the video has passed. The next release then looks for the following start of frame, so one graphics
-frame that is absent or late costs at most the frame in progress.
+progress, as long as that frame's last beat has not been taken, and its lines meet the video lines of the
+same number, since the reader skips the lines that the video has passed. A start that arrives after the
+last beat, such as that of a graphics frame sent ahead while the block waits for the next start of
+frame, is left for the next release. So one graphics frame that is absent or late costs at most the
+frame in progress.
 
 In the implementation the reader skips a word when its first pixel is less than 16 positions ahead of
 the next video pixel on the same line, and a reader whose line is behind jumps a whole marker (to the
@@ -288,7 +290,8 @@ end of its line, or to the next start of frame after a release) in one cycle. At
 queue is emptied. At an early start the queue keeps its old-frame entries until the first video pixel
 of the new frame reaches the compare, so the old frame's last pixels still in V1 to V3 meet their
 graphics, and then drops all of them at once. Pixels that the reader issued for the old frame tag are
-dropped when they arrive.
+dropped when they arrive. So are all pixels between the reader and the queue at a release or an early
+start, whatever their tag, because the one-bit tag has its old value again after two starts.
 
 Which pixels around a lag are blended transparent depends on timing. The specification guarantees that
 every output pixel is either the pixel composed with its own graphics pixel or the video pixel composed
@@ -462,7 +465,10 @@ and pixel count at this beat, toggles the frame tag, restarts the statistics on 
 skips the gain update, because the short frame never reaches ``DRAIN``. A pending commit stays pending for the next
 normal boundary, and ``STATUS.FRAME_START`` is not set, since no boundary runs. The graphics queue
 drops every entry of the old frame tag, returning its credits, and the reader skips to the next
-graphics start of frame, which it takes as line 0, pixel 0 of the new frame.
+graphics start of frame, which it takes as line 0, pixel 0 of the new frame. Each start of frame takes
+one graphics frame. If an early start comes while the reader is still looking for the graphics frame of
+the previous start, the reader passes that graphics frame's start when it arrives and takes the one
+after it. It counts up to seven such starts, and a release clears the count.
 
 A frame with more than ``FRAME_HEIGHT`` lines ends at ``FRAME_HEIGHT`` lines, and its further beats are
 dropped in ``WAIT`` as described above.
