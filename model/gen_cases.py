@@ -19,7 +19,7 @@ from hoc_model import (DROPPED, ENCODE, LINEAR, PQ, STAGE_REGISTERS, UNDERFLOW, 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
 FULL = 0xFFFFFFFF
-SEND_MODES = ("before", "after", "ahead")
+SEND_MODES = ("before", "after", "ahead", "waiting")
 
 
 def number(value):
@@ -122,10 +122,12 @@ def fill_lines(spec, name, lengths, source, value):
 def build_video(spec, name):
     lines = fill_lines(spec, name, line_lengths(spec, name), video_source, video_value)
     sof = spec.get("sof", True)
+    cut = spec.get("cut", False)
     beats = []
     for y, line in enumerate(lines):
         for x, data in enumerate(line):
-            beats.append((data, int(sof and y == 0 and x == 0), int(x == len(line) - 1)))
+            last = x == len(line) - 1 and not (cut and y == len(lines) - 1)
+            beats.append((data, int(sof and y == 0 and x == 0), int(last)))
     return beats
 
 
@@ -138,8 +140,14 @@ def build_graphics(spec, name):
 
 # Program generation
 
-FRAME_OPTIONS = {"frame", "gfx", "gfx_send", "late", "gfx_hold", "gfx_pace", "core_reset_at",
-                 "fabric_reset_at"}
+FRAME_OPTIONS = {"frame", "gfx", "gfx_send", "gfx_wait", "late", "gfx_hold", "gfx_pace",
+                 "core_reset_at", "fabric_reset_at"}
+
+# Options that need a single video frame in the step
+SINGLE_OPTIONS = {"late", "gfx_hold", "gfx_pace", "core_reset_at", "fabric_reset_at"}
+
+# Drain and gain half of the frame before (512 cycles at most) and a margin
+FRAME_END_CYCLES = 600
 
 # Status bits that beats set, as opposed to the end of a frame
 BEAT_STATUS = UNDERFLOW | DROPPED
@@ -395,16 +403,32 @@ class Generator:
         unknown = set(step) - FRAME_OPTIONS
         if unknown:
             raise ScenarioError("unknown frame option %s" % ", ".join(sorted(unknown)))
-        name = step["frame"]
-        if name not in self.video_frames:
-            raise ScenarioError("no video frame %r" % name)
-        beats = self.video_frames[name]
-        gfx_name = step.get("gfx")
-        graphics = None
-        if gfx_name is not None:
-            if gfx_name not in self.graphics_frames:
-                raise ScenarioError("no graphics frame %r" % gfx_name)
-            graphics = self.graphics_frames[gfx_name]
+        names = step["frame"]
+        gfx_names = step.get("gfx")
+        if isinstance(names, list):
+            if not names or not isinstance(gfx_names, list) or len(gfx_names) != len(names):
+                raise ScenarioError("a frame step with a list of video frames takes a list of as many "
+                                    "graphics names")
+            if set(step) & SINGLE_OPTIONS:
+                raise ScenarioError("%s need a single video frame in the step"
+                                    % ", ".join(sorted(set(step) & SINGLE_OPTIONS)))
+        else:
+            names = [names]
+            gfx_names = [gfx_names]
+        parts = []
+        beats = []
+        for name, gfx_name in zip(names, gfx_names):
+            if name not in self.video_frames:
+                raise ScenarioError("no video frame %r" % name)
+            graphics = None
+            if gfx_name is not None:
+                if gfx_name not in self.graphics_frames:
+                    raise ScenarioError("no graphics frame %r" % gfx_name)
+                graphics = self.graphics_frames[gfx_name]
+            parts.append((len(beats), name, gfx_name, graphics))
+            beats = beats + self.video_frames[name]
+        name = "+".join(names)
+        graphics = parts[0][3] if len(parts) == 1 else None
         send = step.get("gfx_send", "before")
         if send not in SEND_MODES:
             raise ScenarioError("gfx_send %r" % send)
@@ -416,8 +440,11 @@ class Generator:
 
         self.land()
         chunk = Chunk(name, beats, len(self.video))
-        words = graphics.words() if graphics is not None else []
-        gates, raster, tail = self.gates(step, chunk, graphics, words)
+        words = [word for part in parts if part[3] is not None for word in part[3].words()]
+        if len(parts) == 1:
+            gates, raster, tail = self.gates(step, chunk, graphics, words)
+        else:
+            gates, raster, tail = [0] * len(words), [], 0
         reset_at = None
         if "core_reset_at" in step:
             reset_at = chunk.index(step["core_reset_at"])
@@ -425,6 +452,10 @@ class Generator:
                                          or gates[0] > chunk.base + reset_at + 1 - RESET_FIRST):
                 raise ScenarioError("core_reset_at of video %s must come at least %d pixels after its "
                                     "graphics start of frame is sent" % (name, RESET_FIRST))
+        wait = number(step["gfx_wait"]) if "gfx_wait" in step else None
+        if wait is not None and not (send == "waiting" or (send == "before" and words)):
+            raise ScenarioError("gfx_wait of video %s needs gfx_send waiting, or before with graphics"
+                                % name)
 
         gfx_line = "GFX %x" % len(words)
         if send == "ahead" and self.gfx_insert is None:
@@ -434,6 +465,19 @@ class Generator:
         if words and send == "before":
             self.program.append("SENT")
             self.program.append(gfx_line)
+        if send == "waiting":
+            if self.model.state != "WAIT":
+                raise ScenarioError("gfx_send waiting of video %s needs the frame before to end with "
+                                    "its last line" % name)
+            self.program.append("SENT")
+            self.program.append("IDLE %x" % FRAME_END_CYCLES)
+            if words:
+                self.program.append(gfx_line)
+            # A start of frame that arrives after the last beat of a frame is left for the next
+            # release, so the reader's search after a frame without graphics is over.
+            self.model.reader_waiting = False
+        if wait is not None:
+            self.program.append("IDLE %x" % wait)
         for word, gate in zip(words, gates):
             self.gate_floor = max(self.gate_floor, gate)
             self.gfx.append("%032x %d %d %x" % (word + (self.gate_floor,)))
@@ -443,21 +487,21 @@ class Generator:
             self.program.append(gfx_line)
             self.gfx_insert = len(self.program)
         self.video += ["%09x %d %d" % beat for beat in beats]
-        if graphics is not None:
-            self.last_graphics = graphics
+        for part in parts:
+            if part[3] is not None:
+                self.last_graphics = part[3]
 
-        assignment = Assignment(graphics, late, after=(send == "after"), label=name, raster=raster,
-                                tail=tail)
-        self.model.queue_graphics(assignment)
+        assignments = {}
+        for first, part_name, gfx_name, part_graphics in parts:
+            assignment = Assignment(part_graphics, late, after=(send == "after"), label=part_name,
+                                    raster=raster, tail=tail)
+            self.model.queue_graphics(assignment)
+            assignments[first] = (assignment, part_name, gfx_name)
         before_low = self.model.underflow_low
         before_status = self.model.status & BEAT_STATUS
         before_maybe = self.model.status_maybe & BEAT_STATUS
         self.beat(beats[0], chunk.base)
-        if not assignment.taken:
-            self.model.queue.remove(assignment)
-            if graphics is not None:
-                raise ScenarioError("graphics %s are paired with video %s, whose first beat starts "
-                                    "no composed frame (dropped, or in BYPASS)" % (gfx_name, name))
+        self.check_taken(*assignments[0])
         start = self.model.snapshot()
         start.underflow_low = before_low
         start.status = (start.status & ~BEAT_STATUS) | before_status
@@ -467,6 +511,8 @@ class Generator:
         last = len(beats) if reset_at is None else reset_at + 1
         for index in range(1, last):
             self.beat(beats[index], chunk.base + index)
+            if index in assignments:
+                self.check_taken(*assignments[index])
             flight.record(index, self.model)
         if self.model.queue:
             raise ScenarioError("graphics queued for video %s were not used" % name)
@@ -480,7 +526,15 @@ class Generator:
             flight.wait = position
         self.model.complete()
         self.flight = flight
-        self.last_chunk = chunk if reset_at is None else None
+        self.last_chunk = chunk if reset_at is None and len(parts) == 1 else None
+
+    def check_taken(self, assignment, name, gfx_name):
+        """The first beat of video name has been played: its graphics must have been taken."""
+        if not assignment.taken:
+            self.model.queue.remove(assignment)
+            if assignment.frame is not None:
+                raise ScenarioError("graphics %s are paired with video %s, whose first beat starts "
+                                    "no composed frame (dropped, or in BYPASS)" % (gfx_name, name))
 
     def reset_in_frame(self, chunk, beats, position, graphics):
         """Core reset once beat position has been taken; the rest of the frame is dropped."""

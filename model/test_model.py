@@ -732,6 +732,74 @@ class Generator(unittest.TestCase):
         self.generate(scenario([{"frame": "v", "gfx": None},
                                 {"frame": "v", "gfx": "g", "gfx_send": "after"}]))
 
+    def test_gfx_send_waiting(self):
+        steps = [
+            {"frame": "v", "gfx": "g"},
+            {"frame": "v", "gfx": None, "gfx_send": "waiting", "gfx_wait": 100},
+            {"frame": "v", "gfx": "g", "gfx_send": "waiting", "gfx_wait": 100},
+        ]
+        files = self.generate(scenario(steps))
+        idle = "IDLE %x" % gen_cases.FRAME_END_CYCLES
+        self.assertEqual(files["program.txt"][-13:], [
+            "SENT", "GFX 40", "VIDEO 100",
+            "SENT", idle, "IDLE 64", "VIDEO 100",
+            "SENT", idle, "GFX 40", "IDLE 64", "VIDEO 100",
+            "END"])
+
+        # transparent without graphics, then exact with the graphics sent while the block waits
+        first, second, third = [[line.split() for line in files["expect.hex"][n:n + 256]]
+                                for n in (0, 256, 512)]
+        self.assertTrue(all(fields[0] == fields[3] and fields[4] == "0" for fields in second))
+        self.assertTrue(all(fields[4] == "0" for fields in third))
+        self.assertEqual([fields[0] for fields in third], [fields[0] for fields in first])
+        self.assertNotEqual([fields[0] for fields in third], [fields[0] for fields in second])
+
+        with self.assertRaises(hoc.ScenarioError):
+            self.generate(scenario([{"frame": "v", "gfx": "g", "gfx_send": "after", "gfx_wait": 10}]))
+        with self.assertRaises(hoc.ScenarioError):
+            self.generate(scenario([{"frame": "v", "gfx": None, "gfx_send": "before", "gfx_wait": 10}]))
+
+    def test_frame_list_with_early_starts(self):
+        document = scenario([
+            {"frame": "v", "gfx": "g"},
+            {"frame": ["v_cut", "v_one", "v"], "gfx": ["g", "g_b", "g_c"], "gfx_send": "waiting",
+             "gfx_wait": 50},
+            {"frame": "v", "gfx": "g_c"},
+        ])
+        document["video"]["v_cut"] = {"lines": [16], "cut": True, "pixels": {"random": 5}}
+        document["video"]["v_one"] = {"lines": [1], "cut": True, "pixels": {"random": 6}}
+        document["graphics"]["g_b"] = {"width": 64, "height": 4, "pixels": {"random": 7}}
+        document["graphics"]["g_c"] = {"width": 64, "height": 4, "pixels": {"random": 8}}
+        files = self.generate(document)
+        program = files["program.txt"]
+        self.assertEqual(program[program.index("GFX c0") + 1:program.index("GFX c0") + 3],
+                         ["IDLE 32", "VIDEO 111"])
+
+        # the cut frames end without tlast, and each start of frame is one beat after the last
+        video = [line.split()[1:] for line in files["video.hex"][256:256 + 18]]
+        self.assertEqual(video[0], ["1", "0"])
+        self.assertEqual(video[15], ["0", "0"])
+        self.assertEqual(video[16:18], [["1", "0"], ["1", "0"]])
+
+        # the frame after the cut ones takes the third graphics frame, late after two early starts
+        expect = [line.split() for line in files["expect.hex"]]
+        self.assertEqual([fields[4] for fields in expect[256:273]], ["0"] * 16 + ["1"])
+        third = expect[273:529]
+        self.assertTrue(all(fields[4] == "1" for fields in third))
+        self.assertEqual([fields[0] for fields in third], [fields[0] for fields in expect[529:]])
+        self.assertTrue(all(fields[4] == "0" for fields in expect[529:]))
+
+        with self.assertRaises(hoc.ScenarioError):
+            self.generate(scenario([{"frame": ["v", "v"], "gfx": ["g"]}]))
+        with self.assertRaises(hoc.ScenarioError):
+            self.generate(scenario([{"frame": ["v", "v"], "gfx": ["g", "g"], "late": "all"}]))
+
+        # waiting needs the frame before to have ended
+        document["steps"].insert(-2, {"frame": "v_cut", "gfx": None})
+        document["steps"][-2]["frame"] = ["v", "v_one", "v"]
+        with self.assertRaises(hoc.ScenarioError):
+            self.generate(document)
+
     def test_standard_curves_need_forty_entries(self):
         with self.assertRaises(hoc.ScenarioError):
             self.generate(scenario([], curve_entries=32))
