@@ -10,10 +10,17 @@ source $::env(HOC_ROOT)/flow/scripts/eco_common.tcl
 
 set hold_margin 12
 
-set hoc_corners {slow fast}
+# The parasitics come before the constraints, so that each port budget's reference register is
+# chosen on the extracted tree, as sign-off chooses it. With the constraints first, as the earlier
+# stages read them, run P26 read +12.0 ps here at the fast corner where the recovery stage and
+# sign-off read +0.1 ps, on the graphics input's paths into the skid registers. The parasitics are
+# read again after the constraints for the output loads. The typical corner is loaded too, since
+# the hold check holds it to 10 ps as well.
+set hoc_corners {slow typical fast}
 hoc_load
 set block [hoc_block]
 set output_base [file rootname $::env(HOC_OUTPUT)]
+hoc_read_parasitics $::env(HOC_SPEF)
 set ::clock_tree_built 1
 hoc_read_sdc $hoc_sdc
 set_propagated_clock [all_clocks]

@@ -375,14 +375,14 @@ the scripts use and checks that the tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), the committed views against those of release 1.2 (`views-release-check-committed`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through the floorplan, `signoff run --early` on the floorplan database, and the floorplan check on it |
+| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), the committed views against those of release 1.2 (`views-release-check-committed`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check on the floorplan and placed databases |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, the spare islands after global placement, placement and the placed reports under `build/place/reports` |
 | `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
 | `make cts` | clock trees, the chains reordered along them, and timing repair |
 | `make global-route` | global routing with repair on its parasitics |
-| `make gds` | detailed routing, the ECO stage on extracted parasitics, the threshold-voltage ECO on parasitics extracted after it, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), fill, the final database, DEF and netlist under `build/final`, and the GDS |
+| `make gds` | detailed routing, the ECO stage on extracted parasitics, hold repaired again on parasitics extracted after the ECO's routes (only the new buffers' nets routed), the threshold-voltage ECO on parasitics extracted after that, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), fill, the final database, DEF and netlist under `build/final`, and the GDS |
 | `make final-image` | the picture of the routed block |
 | `make curve-file-report` | cells, area, SLVT share and worst read-path slack of the curve file on the final layout with extracted parasitics |
 | `make views` | the hand-off views under `build/views` (see below) |
@@ -400,7 +400,8 @@ the scripts use and checks that the tools are present.
 | `python3 scripts/power_breakdown.py RUN --macro-mw 3.0 --out DIR` | power by unit and class from a sign-off run's per-instance power and activity |
 | `scripts/clock_tree_trace.tcl`, `scripts/clock_tree_summary.py` | every register's clock arrival with the clock cells above it, and its summary (earliest and latest sinks, subtrees) |
 | `scripts/clock_power_estimate.tcl` | the clock network's power at TT on a database before routing, with every gate held open and shut, to compare trees |
-| `make signoff` | everything to the GDS and the views, then `signoff run` and `scan-sim-final`, `xcheck`, `layout-check`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
+| `make hold-check` | hold at SS, TT and FF in `func` and `shift` on the final layout's extracted parasitics, against 10 ps; `make hold-check-broken` shows it failing when the worst path's capture clock comes 30 ps late |
+| `make signoff` | everything to the GDS and the views, then `signoff run` and `check-floorplan`, `scan-sim-final`, `xcheck`, `layout-check`, `hold-check`, `hold-check-broken`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
 `make ci` passed ("ci: 9 passed, 0 failed") in 9.1 minutes on a clean clone of commit `fe608ac`,
 and in 10.8 minutes on one of `a734b20`, run as `.ci/run` with an empty environment and `HOME`, beside
