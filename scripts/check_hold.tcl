@@ -30,7 +30,9 @@ proc hoc_hold_paths {} {
     record FAIL "no hold path found"
     return
   }
+  # A later search frees these paths, so the worst one is read at once.
   set slack [expr {[get_property $worst slack]}]
+  set worst_ends "[get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
   set under [find_timing_paths -path_delay min -slack_max [expr {$margin - 1e-3}] -group_path_count 10000 \
                -endpoint_path_count 1 -sort_by_slack]
   foreach path $under {
@@ -38,8 +40,7 @@ proc hoc_hold_paths {} {
                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   if {![llength $under]} {
-    record PASS [format "worst hold %.2f ps, margin %.1f ps: %s to %s" $slack $margin \
-                   [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    record PASS [format "worst hold %.2f ps, margin %.1f ps: %s" $slack $margin $worst_ends]
   }
 }
 
@@ -53,17 +54,46 @@ proc hoc_check {} {
   }
   set hoc_corners [list [dict get {SS slow TT typical FF fast} $corner]]
   set hoc_sdc $hoc_root/constraints/jialing_hoc_$mode.sdc
-  set ::clock_tree_built 1
+  # The parasitics come before the constraints, so that each port budget's reference register is
+  # chosen on the extracted tree, as sign-off chooses it, and again after them for the output loads.
   hoc_load
   read_spef $::env(HOC_SPEF)
+  set ::clock_tree_built 1
+  hoc_read_sdc $hoc_sdc
   set_propagated_clock [all_clocks]
+  read_spef $::env(HOC_SPEF)
 
-  # Every driver must have parasitics, or its paths read fast.
+  # Every driver with a load must have parasitics, or its paths read fast. Open outputs, such as the
+  # spares' and unused flop outputs, have none.
   sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    error "parasitics incomplete: [string map {"\n" " / "} [string trim $annotation]]"
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] "\n"]
+  set loaded {}
+  set counted 0
+  foreach line $annotation {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      incr counted
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        error "unannotated driver $name is neither a pin nor a port"
+      }
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend loaded $name
+      }
+    } elseif {$line ne ""} {
+      error "unexpected line in the parasitic annotation report: $line"
+    }
+  }
+  if {$counted != 2} {
+    error "unexpected parasitic annotation report: [join $annotation { / }]"
+  }
+  if {[llength $loaded]} {
+    error "[llength $loaded] drivers with loads lack parasitics: [lrange $loaded 0 4]"
   }
   if {[info exists ::env(HOC_BREAK)]} {
     source $::env(HOC_BREAK)
