@@ -13,9 +13,12 @@ source $::env(HOC_ROOT)/flow/scripts/common.tcl
 set setup_margin 10
 set hold_margin 12
 
+# Parasitics, constraints and parasitics again, as in the ECO hold stage, so that the port budgets'
+# reference registers sit on the extracted tree.
 set hoc_corners {slow fast}
 hoc_load
 set block [hoc_block]
+hoc_read_parasitics $::env(HOC_SPEF)
 set ::clock_tree_built 1
 hoc_read_sdc $hoc_sdc
 set_propagated_clock [all_clocks]
