@@ -134,8 +134,8 @@ HOC_HOLD_ENV := env HOC_ROOT=$(CURDIR) HOC_INPUT=$(HOC_FINAL_ODB) HOC_SPEF=$(HOC
 hold-check: final-spef
 	@$(HOC_HOLD_ENV) HOC_REPORT=$(HOC_HOLD_CHECK)/report.txt scripts/check_hold.sh
 
-# The same check must fail at FF in func once the worst hold path's capture clock comes 30 ps late,
-# naming that endpoint. This target passes only if it does.
+# The same check must fail at FF in func once the early delays of the worst hold path's cells are cut
+# to a tenth, naming that endpoint. This target passes only if it does.
 hold-check-broken: final-spef
 	@mkdir -p $(HOC_HOLD_CHECK)
 	@if $(HOC_HOLD_ENV) HOC_BREAK=$(CURDIR)/tests/cases/hold_broken.tcl HOC_CORNER=FF HOC_MODE=func \
@@ -147,7 +147,7 @@ hold-check-broken: final-spef
 	test -n "$$endpoint" || { echo "hold-check-broken: the fault was not made, see $(HOC_HOLD_CHECK)/broken.log"; exit 1; }; \
 	grep -F -- "$$endpoint" $(HOC_HOLD_CHECK)/broken.txt | grep "^FAIL FF func  hold " || \
 		{ echo "hold-check-broken: no hold failure for $$endpoint"; cat $(HOC_HOLD_CHECK)/broken.txt; exit 1; }; \
-	echo "hold-check-broken: the check failed on the late capture clock of $$endpoint, as it must"
+	echo "hold-check-broken: the check failed on the early data of $$endpoint, as it must"
 
 # Spare islands of the final layout against the plan that the spare stage wrote: connections, clocks,
 # chains, mix, area and reach

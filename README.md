@@ -400,7 +400,7 @@ the scripts use and checks that the tools are present.
 | `python3 scripts/power_breakdown.py RUN --macro-mw 3.0 --out DIR` | power by unit and class from a sign-off run's per-instance power and activity |
 | `scripts/clock_tree_trace.tcl`, `scripts/clock_tree_summary.py` | every register's clock arrival with the clock cells above it, and its summary (earliest and latest sinks, subtrees) |
 | `scripts/clock_power_estimate.tcl` | the clock network's power at TT on a database before routing, with every gate held open and shut, to compare trees |
-| `make hold-check` | hold at SS, TT and FF in `func` and `shift` on the final layout's extracted parasitics, against 10 ps; `make hold-check-broken` shows it failing when the worst path's capture clock comes 30 ps late |
+| `make hold-check` | hold at SS, TT and FF in `func` and `shift` on the final layout's extracted parasitics, against 10 ps; `make hold-check-broken` shows it failing when the early delays of the worst path's cells are cut to a tenth |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `check-floorplan`, `scan-sim-final`, `xcheck`, `layout-check`, `hold-check`, `hold-check-broken`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
 `make ci` passed ("ci: 9 passed, 0 failed") in 9.1 minutes on a clean clone of commit `fe608ac`,
