@@ -42,12 +42,19 @@ run_part TT TT &
 run_part FF FF &
 wait
 
-# A miss listed in signoff/pending under layout-check/PART/ITEM is reported as open and not counted.
-# A listed item that no longer misses fails, so that the list stays true.
+# A miss listed in signoff/pending under layout-check/PART/ITEM (* allowed) is reported as open and
+# not counted. A listed row under which nothing misses fails, so that the list stays true.
 pending_file=${HOC_PENDING:-$HOC_ROOT/signoff/pending}
 pending_reason() {
   [[ -f $pending_file ]] || return 0
-  awk -v key="$1" '$1 == key {sub(/^[^ \t]+[ \t]+/, ""); print; exit}' "$pending_file"
+  local pattern reason
+  while read -r pattern reason; do
+    # shellcheck disable=SC2053
+    if [[ $pattern == layout-check/* && $1 == $pattern ]]; then
+      echo "$reason"
+      return 0
+    fi
+  done < "$pending_file"
 }
 
 # summary
@@ -95,10 +102,15 @@ listed_missed=()
     fi
   done
   if [[ -f $pending_file ]]; then
-    while read -r key _; do
-      [[ $key == layout-check/* ]] || continue
-      if [[ " ${listed_missed[*]} " != *" $key "* ]]; then
-        printf "FAIL %-4s %-22s %s\n" "list" "$key" "listed in signoff/pending, but the check does not miss it"
+    while read -r pattern _; do
+      [[ $pattern == layout-check/* ]] || continue
+      matched=0
+      for key in "${listed_missed[@]}"; do
+        # shellcheck disable=SC2053
+        [[ $key == $pattern ]] && matched=1
+      done
+      if ((!matched)); then
+        printf "FAIL %-4s %-22s %s\n" "list" "$pattern" "listed in signoff/pending, but the check does not miss it"
         failures=$((failures + 1))
       fi
     done < "$pending_file"

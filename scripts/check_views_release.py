@@ -3,6 +3,7 @@
 
 import argparse
 import difflib
+import fnmatch
 import os
 import re
 import sys
@@ -336,7 +337,8 @@ class View:
 
 # Reports
 
-# A miss listed in the pending file under views-release-check/ITEM is reported as open and not counted.
+# A miss listed in the pending file under views-release-check/ITEM (* allowed) is reported as open and
+# not counted.
 PENDING_PREFIX = "views-release-check/"
 
 
@@ -360,16 +362,17 @@ class Report:
         self.open_items = set()
 
     def add(self, state, item, detail):
-        if state == "FAIL" and item in self.pending:
+        listed = [pattern for pattern in self.pending if fnmatch.fnmatchcase(item, pattern)]
+        if state == "FAIL" and listed:
             state = "OPEN"
-            self.open_items.add(item)
+            self.open_items.update(listed)
         line = f"{state:5} {item:34} {detail}"
         self.lines.append(line)
         print(line, flush=True)
         self.failures += state == "FAIL"
 
     def listed_without_miss(self):
-        """A listed item that no longer misses fails, so that the list stays true."""
+        """A listed row under which nothing misses fails, so that the list stays true."""
         for item in sorted(set(self.pending) - self.open_items):
             self.add("FAIL", PENDING_PREFIX + item, "listed as pending, but the check does not miss it")
 
