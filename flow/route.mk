@@ -16,6 +16,7 @@ HOC_HOLD_ODB := $(HOC_ROUTE)/jialing_hoc.hold.odb
 HOC_HOLD_SPEF := $(HOC_ROUTE)/jialing_hoc.hold_extracted.spef
 HOC_VT_ODB := $(HOC_ROUTE)/jialing_hoc.vt.odb
 HOC_RECOVER_ODB := $(HOC_ROUTE)/jialing_hoc.recover.odb
+HOC_SLEW_ODB := $(HOC_ROUTE)/jialing_hoc.slew.odb
 HOC_FINAL := $(HOC_BUILD)/final
 HOC_FINAL_ODB := $(HOC_FINAL)/jialing_hoc.odb
 HOC_GDS := $(HOC_FINAL)/jialing_hoc.gds
@@ -27,7 +28,7 @@ HOC_LEFS := $(HOC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(HOC_PLATFORM)/lef/fakeram_256x128.lef $(HOC_PLATFORM)/lef/fakeram_256x64.lef
 HOC_CELL_GDS := $(foreach vt,L R SL,$(HOC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts global-route detail-route eco eco-hold eco-vt vt-recover final final-spef gds
+.PHONY: cts global-route detail-route eco eco-hold eco-vt vt-recover clock-slew final final-spef gds
 
 # The trees are built on the stitched database. The chains are then put in tree order, and timing
 # is repaired with the trees in place, so that the shift paths get hold repair.
@@ -78,8 +79,16 @@ vt-recover: eco-vt
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_VT_ODB) HOC_SPEF=$(HOC_HOLD_SPEF) HOC_OUTPUT=$(HOC_RECOVER_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.recover.openroad.log $(HOC_SCRIPTS)/vt_recover.tcl
 
-final: vt-recover
-	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_RECOVER_ODB),$(HOC_FINAL_ODB))
+# Register clock pins over the margin at TT get a stronger clock driver, with only its nets routed again.
+clock-slew: vt-recover
+	@$(HOC_STAGE) --name clock_slew --stamp $(HOC_SLEW_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.slew.log \
+		--inputs $(HOC_SCRIPTS)/clock_slew.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_COMMON) $(HOC_RECOVER_ODB) $(HOC_HOLD_SPEF) \
+		--outputs $(HOC_SLEW_ODB) -- \
+		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_RECOVER_ODB) HOC_SPEF=$(HOC_HOLD_SPEF) HOC_OUTPUT=$(HOC_SLEW_ODB) \
+		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.slew.openroad.log $(HOC_SCRIPTS)/clock_slew.tcl
+
+final: clock-slew
+	@$(call hoc_openroad_stage,final,final.tcl,$(HOC_SLEW_ODB),$(HOC_FINAL_ODB))
 
 # Parasitics of the final layout, for the reports and views that chip integration reads
 final-spef: final

@@ -1,0 +1,133 @@
+# Clock slew repair of the routed jialing_hoc at the typical corner, on the parasitics of its wires
+#
+# Sign-off holds every register clock pin to 60 ps at TT, which no earlier stage times, since they load
+# the slow and fast corners. In run P26 one RTL clock gate of the graphics queue (ICGx4, 23 registers)
+# gave 65.9 ps. Each clock cell whose net has a register clock pin over the margin takes the next
+# stronger master of its family and flavour, until the pins meet it. Only the resized cells may move
+# in legalization, and only their nets are routed again.
+source $::env(HOC_ROOT)/flow/scripts/common.tcl
+source $::env(HOC_ROOT)/flow/scripts/eco_common.tcl
+
+set slew_margin 57.0
+set ladders {
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+
+# The typical corner alone, so that each pin's slew is the one that sign-off judges. The parasitics
+# come before the constraints, as sign-off reads them.
+set hoc_corners {typical}
+hoc_load
+set block [hoc_block]
+set db [ord::get_db]
+set output_base [file rootname $::env(HOC_OUTPUT)]
+read_spef $::env(HOC_SPEF)
+set ::clock_tree_built 1
+hoc_read_sdc $hoc_sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(HOC_SPEF)
+# Worst setup and hold at TT, the one corner loaded
+proc hoc_typical_slacks {when} {
+  puts "$when, at TT:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+hoc_typical_slacks "before repair, extracted"
+
+# Drivers of register clock pins over the margin at TT, as driver pin -> worst slew
+proc hoc_slow_clock_drivers {} {
+  global slew_margin
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_margin} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      error "no driver for [get_full_name $pin]"
+    }
+    set name [get_full_name $driver]
+    if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+      dict set drivers $name $slew
+    }
+  }
+  return $drivers
+}
+
+proc hoc_stronger {master_name} {
+  global ladders
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
+    return ""
+  }
+  foreach ladder $ladders {
+    set index [lsearch -exact $ladder $base]
+    if {$index >= 0 && $index + 1 < [llength $ladder]} {
+      return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$flavour
+    }
+  }
+  return ""
+}
+
+set snapshot [hoc_snapshot]
+global_route -start_incremental
+set resized {}
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers [hoc_slow_clock_drivers]
+  if {![dict size $drivers]} break
+  set count 0
+  dict for {name slew} $drivers {
+    # The database escapes brackets in names and the timer does not, so the cell is matched by object.
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    set old [[$inst getMaster] getName]
+    set new [hoc_stronger $old]
+    if {$new eq ""} {
+      puts [format "round %d: %s (%s) drives %.1f ps and has no stronger master" $round $name $old $slew]
+      continue
+    }
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $new]
+    $inst setDoNotTouch $keep
+    dict set resized [$inst getName] $new
+    puts [format "round %d: %s %.1f ps, %s to %s" $round $name $slew $old $new]
+    incr count
+  }
+  if {!$count} break
+}
+set left [hoc_slow_clock_drivers]
+puts "clock_slew: [dict size $resized] clock cells resized, [dict size $left] drivers still over $slew_margin ps"
+hoc_typical_slacks "after resizing"
+
+# Only the resized cells may move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $resized [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+hoc_global_connect
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+lassign [hoc_touched $snapshot [hoc_snapshot]] touched_cells dirty
+puts "clock_slew: $touched_cells cells resized or moved, [llength $dirty] nets to route"
+
+global_route -end_incremental
+foreach name $dirty {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+hoc_check_supplies
+
+set drc_report $output_base.drc.rpt
+file delete -force $drc_report
+if {[llength $dirty]} {
+  detailed_route -output_drc $drc_report -output_maze $output_base.maze.log -verbose 1
+}
+hoc_route_result clock_slew $drc_report
+if {[dict size $left]} {
+  error "clock drivers still over $slew_margin ps at TT: [dict keys $left]"
+}
