@@ -2,7 +2,7 @@
 #
 # Port delays count from the clock pin of one register near its clock's mean arrival at the
 # registers (-reference_pin), at SS, TT and FF:
-#   core_clk   u_gfx_path/u_queue/g_entry[0].entry_q[31]$_DFF_P_/CLK: 314.8, 239.4, 197.3 ps (registers' mean 314.8, 239.5, 197.3 ps)
+#   core_clk   u_gfx_path/u_queue/g_entry[0].entry_q[31]$_DFF_P_/CLK: 314.8, 239.4, 197.3 ps (registers' mean 314.8, 239.5, 197.2 ps)
 #   fabric_clk u_ahb_slave/state[3]$_DFF_P_/CLK: 69.9, 50.8, 40.2 ps (registers' mean 69.8, 50.8, 40.2 ps)
 # The clocks stay propagated, since the block was closed with its trees built. With ideal clocks the
 # reference pins would arrive at 0 and every port budget would lose the insertion delay.
