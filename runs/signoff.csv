@@ -3,6 +3,7 @@ jialing_hoc,bench_cycles,50606
 jialing_hoc,bench_latency_cycles,13
 jialing_hoc,bench_pixels_per_kcycle,1000
 jialing_hoc,cell_area_um2,11563.9
+jialing_hoc,cell_power_mw,26.5408
 jialing_hoc,core_area_um2,38368.7
 jialing_hoc,die_area_um2,39231.9
 jialing_hoc,excepted_endpoints,322

@@ -21,7 +21,7 @@ LIBERTY_VTS = ("L", "R", "SL")
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) ?\((.*)$")
 MODULE = re.compile(r"^module\s+(\w+)", re.M)
-ICG = re.compile(r"^ICGx\d+_ASAP7_75t_(R|L|SL)$")
+ICG = re.compile(r"^ICGx\d+(p\d+)?(DC)?_ASAP7_75t_(R|L|SL)$")
 
 
 def fail(message):
@@ -171,7 +171,7 @@ def main():
             if master in own:
                 continue
             if ICG.match(master) and "ICGx1_ASAP7_75t_R" in own:
-                # the layout resizes the clock gates; every size has the same function
+                # the layout resizes the clock gates; every size and the DC variants have the same function
                 handle.write(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
                              "  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n\n")
             elif master in liberty:
