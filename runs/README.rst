@@ -7,10 +7,9 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the locked uncerta
 with ideal clocks up to P4, with the built trees from P5 (marked GR where global-route parasitics
 are meant), and as sign-off read it from extracted parasitics where the row says so. Overflow is
 global-routing overflow. DRC is the router's markers and sign-off's deck.
-``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with. The
-``jialing_hoc`` rows were written by run P21 (``--record``) for release 1.1, since the spares and the
-hold margin moved the cell area by 2.3%. The ``jialing_hoc_eco`` rows were written for release 1.2 by
-``signoff run signoff/jialing_hoc_eco.toml --record`` on run P21's build with the ECO built on it.
+``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check compares with. Its rows
+were written by run P26 (``signoff run --record`` with the checks that make the figures), since the
+power work and the mends moved the power from 60.7 to 43.6 mW.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +274,13 @@ hold margin moved the cell area by 2.3%. The ``jialing_hoc_eco`` rows were writt
      - 0 router markers
      - not judged
      - ``p25_power_trial.rst``
+   * - P26
+     - clean clone of ``cc58e1d``, brought to ``9ebcdc0``, ``2a19c61`` and ``16c0256`` before the stages those change ran for the last time
+     - ``make gds`` and ``make views``; sign-off and the project's checks one by one
+     - +9.5 (sign-off)
+     - 0 (sign-off)
+     - +23.3 SS, +20.3 TT, +11.8 FF (sign-off)
+     - none
+     - 0 router markers; the deck clean outside the stock rules
+     - 11,564
+     - ``p26_graphics_mend.rst``

@@ -7,83 +7,93 @@ the two in 20-bit linear light and re-encodes the result to PQ for the display e
 cycle with a fixed latency of 13 cycles. Control is AHB-Lite on a 400 MHz fabric clock. The outline is an
 L around the encoder's hard macro, with four line buffer SRAMs and one statistics SRAM.
 
-![Routed block (run P21)](doc/images/jialing_hoc_routed.png)
+![Routed block (run P26)](doc/images/jialing_hoc_routed.png)
 
-The routed block of run P21, release 1.1: line buffer SRAMs in the southwest corner, the statistics
+The routed block of run P26 (`make final-image`): line buffer SRAMs in the southwest corner, the statistics
 SRAM upright at the north edge, the encoder's notch at the northeast, and the curve file's read buses
 crossing the hub south of the notch. The spare islands are drawn green, and show best in
 `doc/images/jialing_hoc_spares.png`, the same layout without its wires. The placed trial of run P3 is
 in `doc/images/jialing_hoc_placed.png`.
 
-## Status: release 1.3 in progress
+## Status: graphics mends laid out, not signed off
 
-Release 1.3 is a new layout of the release 1.2 function that recovers power at its causes while the
-SoC's top level takes it without change. It is not released yet: `make signoff` on this commit builds
-a 1.3 layout, but its sign-off is not expected to pass, since the views in `views/` are still those
-of release 1.1 (sign-off's `rebuilt` fails until the 1.3 views are committed), and the layout check
-and the goals hold targets that the trial below still misses. `views_1_2/` holds the views that the
-1.3 views are compared with. The figures in the sections after this one are those of releases 1.2
-and 1.1.
+This commit holds the release 1.2 function with two mends of the graphics path, laid out afresh with
+the power flow of the release 1.3 work (run P26, `runs/p26_graphics_mend.rst`). It is not a release,
+and it is not signed off: sign-off gives SIGNOFF OPEN, because its design check allows twelve bench
+runs and the locked run list holds 14, and `signoff/pending` lists that and the layout's other misses.
+`views/` holds the views of this layout. `views_1_2/` holds those of release 1.2, which the SoC's top
+level was built on.
 
-Done so far:
+The mends, each with a bench run that fails before it and passes after it:
 
-- The release 1.2 change is part of the RTL, model and testbench of record, and the vectors were
-  generated again from the model. The testbench, the eight scenarios, the workload's vectors and the
-  power conditions (`func` at TT) are locked. The ECO flow of release 1.2 has left this commit, since
-  its base was the 1.1 RTL. The four checks of 1.2 that were never seen to fail are each shown failing
-  on a planted RTL fault (`[[fault]]` entries, sign-off `faults`: 4 of 4).
-- Run P23 rebuilt release 1.2 (60.731 mW, as released) and broke its power down by unit and class
-  with `scripts/power_breakdown.py`: SRAM clock pins 15.13 mW (the SRAM clocks were not gated), clock
-  tree buffers 5.30 mW, register clock pins 5.50 mW, logic 12.93 mW, gate copies 1.67 mW, cell
-  leakage 0.30 mW (SLVT 0.248 mW). It also traced the core skew rise at SS from 64.5 ps (1.0.1) to
-  76.8 ps (1.1) to three ungated registers that the tree stage moved onto leaves of the gates' tree,
-  a gate's delay early. `runs/p23_power_breakdown.rst` has both.
-- The fixes in the flow and RTL: SRAM clocks gated by their chip enables; gates split at 32
-  registers and 45 um (half the copies); strays kept in their own subtree; the trunk and the
-  fabric tree trimmed to 1.2's mean arrival; the register
-  interface's data registers gated by their load enables; and a threshold-voltage recovery stage
-  after routing that keeps the ports' paths as they are.
-- Checks for the top level's view of the block: `make views-release-check` (views against
-  `views_1_2/`, 2 ps on every Liberty arc) and the layout check's targets against a 1.2 baseline that
-  it wrote itself (skew at SS, hold buffers, mean arrival), each shown failing on a bad input.
-- CI stops at the floorplan: it passed in 9.1 minutes on a clean clone of `fe608ac` on a busy
-  machine.
+- **A graphics frame sent ahead after a frame without graphics.** The reader took a graphics start
+  of frame that arrived after the video frame's last beat for the frame that had ended, and flushed
+  it, so every later frame was transparent until the fetch engine ran two frames ahead. A start that
+  arrives after the last beat now waits for the next release (`+test=absent_paced`).
+- **Two early starts close together.** Pixels in flight at the first start matched the one-bit frame
+  tag again after the second, and a restart while the reader still sought the previous restart's
+  start of frame began the same search, so the third frame met the first frame's graphics and then
+  the second's. Pixels in flight at a release or an early start are now dropped on arrival, and each
+  start of frame takes one graphics frame (`+test=early_pair`, with the second frame one beat and
+  four beats long).
 
-Two full trials measured the fixes (`runs/p24_power_trial.rst`, `runs/p25_power_trial.rst`). P24 had
-the SRAM gates and the new tree only; P25 added the register gating and the recovery stage.
+The flow changed in three places, each from what a run showed: hold is repaired again on the ECO's
+own routes (the reroute took the margin in run P25), every stage after the ECO reads the parasitics
+before the constraints as sign-off does (the port budgets' reference registers hang on it, and the
+other order read +12.0 ps where sign-off read +0.1 ps), and a clock slew stage holds register clock
+pins to sign-off's 60 ps at TT (65.9 ps on one RTL gate of the graphics queue). `make hold-check` now
+holds the layout to 10 ps of hold at SS, TT and FF in both modes, which sign-off does not judge, and
+CI runs the flow through placement again.
 
-| Target | Required | Release 1.2 (P23) | Trial P24 | Trial P25 |
-|---|---|---|---|---|
-| `power_mw` | at most 58.0 mW | 60.73 mW | 45.57 mW | 43.59 mW |
-| `power_mw - macro_power_mw` | at most 27.2 mW | 29.93 mW | 28.50 mW | 26.53 mW |
-| `clock_power_mw` | at most 6.4 mW | 7.63 mW | 5.87 mW | 5.89 mW |
-| `leakage_power_mw` | at most 0.80 mW | 0.94 mW | 0.94 mW | 0.688 mW |
-| core clock skew at SS | at most 64.5 ps | 76.8 ps | 59.4 ps | 80.3 ps (missed) |
-| hold buffers in the final layout | at most 1,000 | 2,591 | 2,377 (missed) | 2,450 (missed) |
-| core_clk mean arrival at SS, TT, FF | within 5 ps of 1.2 | 342.1, 258.4, 211.1 ps | 344.8, 259.2, 210.7 ps | 354.1, 267.8, 219.4 ps (missed) |
-| fabric_clk mean arrival at SS, TT, FF | within 5 ps of 1.2 | 75.5, 54.5, 42.9 ps | 84.6, 60.6, 47.8 ps (missed) | 75.6, 54.4, 42.7 ps |
-| setup at SS; hold at every corner | met; 10 ps | +12.7 ps; +10.8 ps at FF | +10.2 ps; +9.0 ps at FF (missed) | +9.5 ps; +4.8 ps at FF (missed) |
+Figures of run P26 (a clean clone, the layout of `16c0256`):
 
-The power targets are met on P25. The tree is not yet robust: with up to 32 registers a gate, a
-gate's delay varies with its load, which gave 59.4 ps of skew on one placement and 80.3 ps on the
-other, and the trunk step's estimate of the mean arrival misses the routed figure by up to 7 ps
-either way.
+| Target | Required | Run P26 | Judged by |
+|---|---|---|---|
+| the two graphics faults | each run fails before the mend and passes after it | `absent_paced` and `early_pair` fail on `7b93762` and pass here, on RTL and on both netlists | sign-off `bench`, `gatesim` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 14 of 14 runs on RTL, 28 of 28 gate-level; 97.2% lines, 97.1% branches; 30 of 30, 20 of 20; planted faults 4 of 4 | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults` |
+| setup at SS | met | +9.5 ps | sign-off `slack` |
+| hold at SS, TT and FF, both modes | 10 ps | +23.3, +20.3, +11.8 ps | `make hold-check`, sign-off `slack` |
+| `power_mw` on the workload | at most 58.0 mW | 43.60 mW | sign-off `goals` |
+| `power_mw - macro_power_mw` | at most 27.2 mW | 26.54 mW | sign-off `goals` |
+| `clock_power_mw` | at most 6.4 mW | 5.93 mW | sign-off `goals` |
+| `leakage_power_mw` | at most 0.80 mW | 0.689 mW | sign-off `goals` |
+| cell area | at most 11,683 um2 | 11,563.9 um2 | sign-off `goals` |
+| clock-pin slew of registers | at most 60 ps at TT | 55.0 ps (65.9 ps before the clock slew stage) | sign-off `clocks` |
+| core_clk skew | at most 10% of the period (88.9 ps) | 107.2 ps SS, 93.3 ps TT (missed), 86.3 ps FF; 78.7 ps at SS without spares and SRAMs | `make layout-check` |
+| core_clk skew at SS (release 1.3) | at most 64.5 ps | 107.2 ps (missed) | `make layout-check` |
+| mean arrival against release 1.2 | within 5 ps at SS, TT, FF | core_clk -2.6, -0.9, +0.5 ps; fabric_clk +1.3, +0.9, +0.8 ps | `make layout-check` |
+| hold buffers (release 1.3) | at most 1,000 | 3,235 (missed; 2,591 in release 1.2) | `make layout-check` |
+| views against release 1.2 | LEF and pin order equal, SDC commands kept, Liberty within 2 ps | LEF, pin order and SDC views equal; every Liberty view misses (input setup up to +82.5 ps at SS) | `make views-release-check` |
+| spare islands | every class within 30 um of every cell outside the SRAM channels | 30.6 to 32.3 um from `output6480` (missed) | `make spare-check` |
+| DRC, LVS, IR drop | clean; at most 3% | 0 router markers and the deck clean outside the stock rules; LVS traces every pin; IR 0.76% (5.3 mV) | sign-off `drc`, `lvs`, `ir` |
+| CI | aim of 20 minutes | 30.5 minutes (missed) | `.ci/run` on a clean clone |
 
-Open for release 1.3: a tree whose skew and mean arrival hold on any placement, then a full run and
-its complete sign-off; hold at FF (a skid register into a line buffer's write data, where the ECO
-stage's reroute takes the margin after its repair); the hold buffer target (half of the buffers sit
-on scan links, one per link short of the margin); the views and their comparison with `views_1_2/`
-(on P24's layout the LEF, pin order and SDC views equal 1.2's, but every Liberty view fails, by up to
-104 ps on input setup at SS, from hold buffers on port paths and port logic placed afresh, so the flow
-must hold the port paths to 1.2's windows); spare islands and scan chains on the 1.3 layout; and the
-release documents. The figures given for releases 1.1 and 1.2 below count 1,714 hold buffers: that
-count missed the 877 that repair put inside modules, and the full count is 2,591.
+Open, with its figure in `signoff/pending`:
+
+- the design check's twelve-run limit against the locked run list of 14 (a tool item: the bench, the
+  gate-level runs, coverage and mutants run all 14);
+- core clock skew over 10% of the period at SS and TT, from eight spare flops on the stray registers'
+  subtree (78.7 ps at SS without spares and SRAMs);
+- the release 1.3 targets that the tree work has not met: skew at SS at most 64.5 ps, at most 1,000
+  hold buffers, and Liberty views within 2 ps of release 1.2's (every view misses, by up to 82.5 ps on
+  input setup at SS on `s_gfx_tdata`, where the new hold buffers sit);
+- every spare class reaches 30.6 to 32.3 um from the output port buffer in the die's southeast
+  corner, against 30 um; the spare check does not read `signoff/pending`, so `make signoff` fails on it;
+- CI in 30.5 minutes on a busy machine, against the aim of 20, with the flow through placement.
+
+SIGNOFF_SENTENCE
 
 Each release is rebuilt by `make signoff` from its own commit with an empty `build/`:
 
 - release 1.1: commit `fcb8c56` (run P21) gives the 1.1 layout, its views and its sign-off;
 - release 1.2: commit `fe47aa3` builds the 1.1 layout, then the metal-only change on a copy of its
-  final database, and signs off both (run P22, which rebuilt 1.1 byte for byte at eight threads).
+  final database, and signs off both (run P22, which rebuilt 1.1 byte for byte at eight threads). The
+  ECO scripts, patches and sign-off configuration of that change are at that commit; this one no
+  longer needs them.
+
+The power breakdown of release 1.2 and the two trials of the power work are in
+`runs/p23_power_breakdown.rst`, `runs/p24_power_trial.rst` and `runs/p25_power_trial.rst`. The
+figures in the sections after this one are those of releases 1.2 and 1.1.
 
 ## Release 1.2
 
@@ -403,12 +413,13 @@ the scripts use and checks that the tools are present.
 | `make hold-check` | hold at SS, TT and FF in `func` and `shift` on the final layout's extracted parasitics, against 10 ps; `make hold-check-broken` shows it failing when the early delays of the worst path's cells are cut to a tenth |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `check-floorplan`, `scan-sim-final`, `xcheck`, `layout-check`, `hold-check`, `hold-check-broken`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
-`make ci` passed ("ci: 9 passed, 0 failed") in 9.1 minutes on a clean clone of commit `fe608ac`,
-and in 10.8 minutes on one of `a734b20`, run as `.ci/run` with an empty environment and `HOME`, beside
-a flow run at eight threads, so on a busy machine. The aim of 20 minutes is met since CI stops at the
-floorplan; at release 1.2 it took 29.6 minutes on an idle machine, with the flow through placement.
-Synthesis (7.3 minutes here) and the bench, coverage and mutants beside it set the time now. `make signoff` fails while any of its checks misses, including a miss that
-`signoff/pending` lists. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
+`make ci` passed ("ci: 9 passed, 0 failed") in 30.5 minutes on a clean clone of commit `e7a3188`,
+run as `.ci/run` with an empty environment and `HOME`, beside a sign-off run, so on a busy machine.
+CI runs the flow through placement and checks the placed database, so it misses the aim of 20 minutes,
+and `signoff/pending` lists that. Synthesis and placement set its time (5.8 and 21.4 minutes in that
+run). `make signoff` fails while any of its checks misses. The layout check and the views release
+check take a miss that `signoff/pending` lists under their own keys as open, and fail on a listed row
+under which nothing misses. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
 results repeat exactly at that count.
 
 `build/` is the only folder that the flow writes, and every result in it is rebuilt from committed
