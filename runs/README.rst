@@ -276,7 +276,7 @@ power work and the mends moved the power from 60.7 to 43.6 mW.
      - ``p25_power_trial.rst``
    * - P26
      - clean clone of ``cc58e1d``, brought to ``9ebcdc0``, ``2a19c61`` and ``16c0256`` before the stages those change ran for the last time
-     - ``make gds`` and ``make views``; sign-off and the project's checks one by one
+     - ``make gds``, ``make views``, ``make signoff`` at ``8e373d7``, then ``signoff run`` at ``96ed416``: SIGNOFF OPEN
      - +9.5 (sign-off)
      - 0 (sign-off)
      - +23.3 SS, +20.3 TT, +11.8 FF (sign-off)

@@ -45,7 +45,9 @@ took 7 ps from a skid register's path in run P25. A new stage (``flow/scripts/ec
 hold to 12 ps on parasitics extracted after those routes and routes only the new buffers' nets, with
 every other cell locked.
 
-Its first version read the constraints before the parasitics, as the earlier stages do, and read
+Its first version ran on a second build of the same commits in the working checkout, whose global
+route reports equal the clone's line for line. It read the constraints before the parasitics, as the
+earlier stages do, and read
 +12.0 ps at FF where the recovery stage and sign-off, which read the parasitics first, found +0.1 ps
 on ``s_gfx_tdata`` into the skid registers. The order decides which register each port budget takes
 as its reference. The recovery stage then undid every one of its rounds, because those paths started
@@ -206,10 +208,11 @@ Sign-off and the project's checks
 ``record``, since ``runs/signoff.csv`` lacked the goal figure ``cell_power_mw``, and ``scan-sim-final``
 failed, since the simulation had no model for the kit's DC clock gates (``ICGx8DC`` at the SRAM clocks,
 ``ICGx6p67DC`` from the clock slew stage). Both were mended in ``96ed416``, and on the same build
-``signoff run`` then gave VERDICT, and ``make scan-sim-final`` gave ``SCAN PASS`` (8 chains, 10,854
+``signoff run`` then gave ``SIGNOFF OPEN`` (29 checks passed, ``design`` open as listed, ``record`` 19 of 19), and ``make scan-sim-final`` gave ``SCAN PASS`` (8 chains, 10,854
 stages). In the ``make signoff`` run the floorplan check, ``XCHECK``, the layout check (with its listed
 misses open), the hold check and its failure case, the Liberty views check and ``CHECK_VIEWS_TOP``
-passed, and CURVE_EXCEPTION. The spare check failed: every spare class reaches 30.6 to 32.3 um outside
+passed, and so did the curve file report (read path +9.7 ps at SS) and the exception reach (81 of
+23,241 endpoints under an exception in ``func``, 80 of 34,925 in ``shift``). The spare check failed: every spare class reaches 30.6 to 32.3 um outside
 the SRAM channels, against 30 um, from the output port buffer ``output6480`` in the die's southeast
 corner. That check does not read ``signoff/pending``, so ``make signoff`` fails on it, and the miss is
 listed there.

@@ -81,7 +81,14 @@ Open, with its figure in `signoff/pending`:
   corner, against 30 um; the spare check does not read `signoff/pending`, so `make signoff` fails on it;
 - CI in 30.5 minutes on a busy machine, against the aim of 20, with the flow through placement.
 
-SIGNOFF_SENTENCE
+`make signoff` ran whole on a clean clone at `8e373d7` whose `build/` held run P26 (every stage was
+kept), in 52 minutes. It failed on sign-off's `record` (the goal figure `cell_power_mw` was not yet
+recorded), on `scan-sim-final` (the simulation had no model for the kit's DC clock gates) and on
+`spare-check`. The first two were mended in `96ed416`, and on the same build `signoff run` then gave
+**SIGNOFF OPEN** (29 checks passed, `design` open as listed) and `make scan-sim-final` gave
+`SCAN PASS`. The other checks passed in the `make signoff` run: `check_floorplan`, `XCHECK`, the layout
+check with its listed misses open, the hold check and its failure case, the Liberty views check,
+`CHECK_VIEWS_TOP`, the curve file report (read path +9.7 ps at SS) and the exception reach.
 
 Each release is rebuilt by `make signoff` from its own commit with an empty `build/`:
 
