@@ -399,7 +399,7 @@ the scripts use and checks that the tools are present.
 | `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
 | `make cts` | clock trees, the chains reordered along them, and timing repair |
 | `make global-route` | global routing with repair on its parasitics |
-| `make gds` | detailed routing, the ECO stage on extracted parasitics, hold repaired again on parasitics extracted after the ECO's routes (only the new buffers' nets routed), the threshold-voltage ECO on parasitics extracted after that, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), fill, the final database, DEF and netlist under `build/final`, and the GDS |
+| `make gds` | detailed routing, the ECO stage on extracted parasitics, hold repaired again on parasitics extracted after the ECO's routes (only the new buffers' nets routed), the threshold-voltage ECO on parasitics extracted after that, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), stronger drivers for register clock pins over 57 ps at TT, fill, the final database, DEF and netlist under `build/final`, and the GDS |
 | `make final-image` | the picture of the routed block |
 | `make curve-file-report` | cells, area, SLVT share and worst read-path slack of the curve file on the final layout with extracted parasitics |
 | `make views` | the hand-off views under `build/views` (see below) |
