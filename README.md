@@ -348,9 +348,10 @@ What is open and what was not checked (nothing is open in `signoff/pending`):
 `make views` writes the views that chip integration receives from the final database, and
 `doc/integration.rst` says how to place and connect the block with them. The views of release 1.2 were
 written the same way by `make eco12-views` at the release 1.2 commit from the ECO's final database and
-are committed in `views_1_2/`. Those of release 1.1 stay in `views/` until the 1.3 layout is released. Of the text views, the LEF, both SDCs and the
-output order are the same in both releases, the Liberty views differ by at most 0.63 ps, and the 1.2
-spare map adds the function of each spare that the change uses.
+are committed in `views_1_2/`. Between releases 1.1 and 1.2 the LEF, both SDCs and the output order
+are the same, the Liberty views differ by at most 0.63 ps, and the 1.2 spare map adds the function of
+each spare that the change uses. `views/` holds the views of run P26: its LEF and output order equal
+release 1.2's, and its Liberty views differ, as the status above says.
 
 | View | File | Committed in `views/` |
 |---|---|---|
@@ -376,8 +377,8 @@ spare map adds the function of each spare that the change uses.
 | `tests/unit/` | unit checks of the division by 255 |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `scripts/` | ORFS synthesis settings, the project's stages from floorplan to GDS and views, checks and reports |
-| `views/` | the text views of release 1.1 for chip integration, as built from the signed-off layout |
-| `views_1_2/` | the text views of release 1.2, built from the ECO's layout, which the release 1.3 views are compared with |
+| `views/` | the text views of run P26's layout for chip integration (not signed off, see the status above) |
+| `views_1_2/` | the text views of release 1.2, built from the ECO's layout, which later views are compared with |
 | `signoff/` | sign-off configuration, its common settings, locked limits, pending list |
 | `runs/` | run table and run records |
 
