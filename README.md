@@ -421,8 +421,9 @@ the scripts use and checks that the tools are present.
 | `make hold-check` | hold at SS, TT and FF in `func` and `shift` on the final layout's extracted parasitics, against 10 ps; `make hold-check-broken` shows it failing when the early delays of the worst path's cells are cut to a tenth |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `check-floorplan`, `scan-sim-final`, `xcheck`, `layout-check`, `hold-check`, `hold-check-broken`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
-`make ci` passed ("ci: 9 passed, 0 failed") in 30.5 minutes on a clean clone of commit `e7a3188`,
-run as `.ci/run` with an empty environment and `HOME`, beside a sign-off run, so on a busy machine.
+`make ci` passed ("ci: 9 passed, 0 failed") in 30.5 minutes on a clean clone of commit `e7a3188` and
+in 35.9 minutes on one of `bb12858`, run as `.ci/run` with an empty environment and `HOME`, each
+beside a sign-off run for part of the time, so on a busy machine.
 CI runs the flow through placement and checks the placed database, so it misses the aim of 20 minutes,
 and `signoff/pending` lists that. Synthesis and placement set its time (5.8 and 21.4 minutes in that
 run). `make signoff` fails while any of its checks misses. The layout check and the views release
