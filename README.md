@@ -66,7 +66,7 @@ Figures of run P26 (a clean clone, the layout of `16c0256`):
 | views against release 1.2 | LEF and pin order equal, SDC commands kept, Liberty within 2 ps | LEF, pin order and SDC views equal; every Liberty view misses (input setup up to +82.5 ps at SS) | `make views-release-check` |
 | spare islands | every class within 30 um of every cell outside the SRAM channels | 30.6 to 32.3 um from `output6480` (missed) | `make spare-check` |
 | DRC, LVS, IR drop | clean; at most 3% | 0 router markers and the deck clean outside the stock rules; LVS traces every pin; IR 0.76% (5.3 mV) | sign-off `drc`, `lvs`, `ir` |
-| CI | aim of 20 minutes | 30.5 minutes (missed) | `.ci/run` on a clean clone |
+| CI | aim of 20 minutes | 30.5 and 35.9 minutes on a busy machine (missed) | `.ci/run` on a clean clone |
 
 Open, with its figure in `signoff/pending`:
 
@@ -79,7 +79,7 @@ Open, with its figure in `signoff/pending`:
   input setup at SS on `s_gfx_tdata`, where the new hold buffers sit);
 - every spare class reaches 30.6 to 32.3 um from the output port buffer in the die's southeast
   corner, against 30 um; the spare check does not read `signoff/pending`, so `make signoff` fails on it;
-- CI in 30.5 minutes on a busy machine, against the aim of 20, with the flow through placement.
+- CI in 30.5 and 35.9 minutes on a busy machine, against the aim of 20, with the flow through placement.
 
 `make signoff` ran whole on a clean clone at `8e373d7` whose `build/` held run P26 (every stage was
 kept), in 52 minutes. It failed on sign-off's `record` (the goal figure `cell_power_mw` was not yet
