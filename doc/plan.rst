@@ -783,17 +783,24 @@ and the select on ``SE``.
 The islands are created by ``flow/scripts/spares.tcl`` right after global placement, so that detailed
 placement, the clock trees, every repair and the router see them. An island's centre may lie anywhere
 on the rows outside the notch, at least 4 um from every SRAM and out of the channels between SRAMs.
-A greedy cover first puts islands until every cell of the globally placed logic lies within 24 um of
-one, and six steps then move each island to the centre of the logic nearest it and complete the cover
-again, after which islands that others cover are dropped. This leaves 34 islands. The spare area of
-1.5% of the routed block's cell area at release 1.0.1 (170 um2) is shared out as 66 units, one per
-island and the rest in proportion to the logic nearest each island, so that islands in the dense
-hub and arms carry two units and two sparse ones at the notch's edge carry one. The cells of the
-SRAM channels lie up to 85 um from any island, because the channels hold no island.
+A greedy cover first puts islands until every cell of the globally placed logic, and every signal
+port's pin (whose buffer the design repair adds next), lies within 24 um of one, and six steps then
+move each island to the centre of the logic nearest it and complete the cover again, after which
+islands that others cover are dropped. This leaves 32 islands (run P27). The spare area of 1.5% of
+the routed block's cell area at release 1.0.1 (170 um2) is shared out as 67 units, one per island and
+the rest in proportion to the logic nearest each island, so that 29 islands carry two units and three
+in the densest logic carry three. The cells of the SRAM channels lie up to 85 um from any island,
+because the channels hold no island.
 
-Spare flops take the clock of the domain they sit in. Their clock pin joins the domain's port net
-before the trees are built, so the tree builder hangs them on a leaf of that tree, and a later fix
-needs no clock wiring. The island nearest the fabric domain's registers (the register bridge and the
+Spare flops take the clock of the domain they sit in, so a later fix needs no clock wiring. Their
+clock pin joins the domain's port net before the trees are built. The tree builder hangs the
+``fabric_clk`` flops on a leaf of that tree. The ``core_clk`` flops sit out the tree builder, which
+gave them leaves of their own on long branches, clocked up to 28 ps after the latest register at SS
+(run P26). Once the trees are balanced, each island's ``core_clk`` flops get a ``BUFx4`` of their own
+(``clock_spare_iNN``) at their centre, fed from the leaf nearby whose loads' arrival plus the buffer's
+delay lies nearest the registers' mean; the leaves near most islands are those of the clock gates,
+whose clock pins run about 45 ps ahead of the registers, and the buffer's 31 to 38 ps brings the
+flops into the registers' spread. The island nearest the fabric domain's registers (the register bridge and the
 bus slave, at the west edge) carries ``fabric_clk`` flops, and every other island ``core_clk`` flops.
 Spare flops are on no scan chain, so the eight chains keep their length.
 

@@ -198,6 +198,21 @@ foreach gate $gates {
 puts [format "clock gates split by location (%.0f um, %d loads): %d gates, %d copies" [hoc_um $gate_span] \
         $gate_loads $cloned $copies]
 
+# core_clk spare flops
+# The tree builder gave the core_clk spare flops leaves of their own, on branches up to two levels
+# deeper than the registers' (the latest sinks of run P26, 402 to 410 ps at SS where the registers
+# ended at 381 ps). They sit out the tree builder and join the trees' leaves once those are balanced.
+set parked_spares {}
+foreach iterm [$core_port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match spare_i*_flop_* [[$iterm getInst] getName]]} {
+    lappend parked_spares $iterm
+  }
+}
+foreach iterm $parked_spares {
+  $iterm disconnect
+}
+puts "core_clk spare flops kept out of the tree builder: [llength $parked_spares]"
+
 # core_clk root
 # The tree builder puts its first buffer at the centre of its sinks, so the trunk ends there.
 set sum_x 0.0
@@ -266,7 +281,7 @@ detailed_placement
 set unclocked 0
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] eq "NULL"} {
+  if {$clock ne "NULL" && [$clock getNet] eq "NULL" && [lsearch -exact $parked_spares $clock] < 0} {
     puts "Error: [$inst getName]/CLK has no net after the tree builder"
     incr unclocked
   }
@@ -601,6 +616,107 @@ for {set depth 1} {$depth <= 6 && $mean > $fabric_target} {incr depth} {
   set mean $swapped
   puts [format "fabric_clk level $depth, %d buffers made SLVT: mean arrival %.1f ps" [llength $buffers] $mean]
   set level $next
+}
+
+# spare flops onto the leaves
+# Each island's core_clk spare flops get a clock buffer of their own at their centre. East of the
+# hub most leaves near an island are the gates' leaves, whose loads (the gates' clock pins) run about
+# 45 ps ahead of the registers, so the buffer's delay brings the flops back into the registers' spread
+# there, and where the registers' leaves are near they stay within it. The buffer joins the core_clk
+# leaf net (at most 23 loads) that minimises the distance of its loads' mean arrival plus the buffer's
+# own delay from the registers' mean, plus 0.5 ps for each um from the leaf's driver, among the leaves
+# within 30 um (60, 120 or any distance if none).
+estimate_parasitics -placement
+set register_mean [hoc_core_mean]
+set core_leaves {}
+foreach net [hoc_leaf_nets] {
+  if {[hoc_subtree_root $net] eq ""} continue
+  set total 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set total [expr {$total + [get_property [hoc_pin $iterm] arrival_max_rise]}]
+    incr loads
+  }
+  if {!$loads} continue
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  lappend core_leaves [list $net $x $y [expr {$total / $loads}] $loads]
+}
+puts [format "core_clk leaves: %d, registers' mean arrival %.1f ps" [llength $core_leaves] $register_mean]
+
+set island_flops [dict create]
+foreach iterm $parked_spares {
+  if {![regexp {^spare_i([0-9]+)_flop_} [[$iterm getInst] getName] -> island]} {
+    error "no island in the name [[$iterm getInst] getName]"
+  }
+  dict lappend island_flops $island $iterm
+}
+set spare_buffer_master BUFx4_ASAP7_75t_L
+set island_buffers {}
+dict for {island flops} $island_flops {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
+  # first on the nearest leaf, to measure the buffer's delay
+  set nearest ""
+  foreach leaf $core_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $net]
+    }
+  }
+  set output [hoc_clock_net clock_spare_i${island}_net]
+  set buffer [hoc_clock_buffer clock_spare_i$island $spare_buffer_master $x $y [lindex $nearest 1] $output]
+  foreach iterm $flops {
+    $iterm connect $output
+  }
+  lappend island_buffers [list $island $buffer $x $y $flops]
+}
+estimate_parasitics -placement
+foreach entry $island_buffers {
+  lassign $entry island buffer x y flops
+  set input [get_property [hoc_pin [$buffer findITerm A]] arrival_max_rise]
+  set delay [expr {[tcl::mathop::+ {*}[lmap iterm $flops {get_property [hoc_pin $iterm] arrival_max_rise}]] / \
+                   [llength $flops] - $input}]
+  set best ""
+  foreach reach {30 60 120 1e6} {
+    foreach leaf $core_leaves {
+      lassign $leaf net leaf_x leaf_y mean loads
+      if {$loads >= 24} continue
+      set distance [hoc_um [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+      if {$distance > $reach} continue
+      set cost [expr {abs($mean + $delay - $register_mean) + 0.5 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $distance $mean]
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    error "no core_clk leaf for island $island's spare flops"
+  }
+  lassign $best cost net distance mean
+  set pin [$buffer findITerm A]
+  $pin disconnect
+  $pin connect $net
+  set index [lsearch -exact -index 0 $core_leaves $net]
+  lset core_leaves $index 4 [expr {[lindex $core_leaves $index 4] + 1}]
+  puts [format "island %s: %d spare flops on [$buffer getName] (%.1f ps), on %s %.1f um away, loads' mean arrival %.1f ps" \
+          $island [llength $flops] $delay [$net getName] $distance $mean]
+}
+estimate_parasitics -placement
+set spare_arrivals [lmap iterm $parked_spares {get_property [hoc_pin $iterm] arrival_max_rise}]
+if {[llength $spare_arrivals]} {
+  puts [format "core_clk spare flops: %d, late arrival %.1f to %.1f ps, registers' mean %.1f ps" \
+          [llength $spare_arrivals] [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals] \
+          $register_mean]
 }
 
 hoc_global_connect

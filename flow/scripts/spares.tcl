@@ -3,7 +3,8 @@
 # The spares are placed FIRM on legal sites, so that every later legalization keeps each island in
 # one piece. Gates, tie cells and tie nets are dont_touch, so that no repair resizes, buffers or
 # removes them. The flops stay free of dont_touch, since the tree builder stops on such a flop, and
-# hang on their domain's port net, from which the tree builder takes them onto that domain's tree.
+# hang on their domain's port net. The tree stage takes the fabric_clk flops onto that domain's tree
+# through the tree builder, and gives each island's core_clk flops a clock buffer on a leaf.
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 source $::env(HOC_ROOT)/flow/scripts/scan_common.tcl
 hoc_load
@@ -149,6 +150,29 @@ foreach inst [$block getInsts] {
   set logic_area [expr {$logic_area + $area}]
 }
 puts [format "logic at global placement: %.1f um2 in %d bins of %.0f um" $logic_area [array size bin_area] $bin_size]
+
+# Each signal port gets a buffer beside its pin in the design repair after this stage, so each pin
+# counts as a buffer's area of logic, taken onto the core's edge. Without them the islands missed the
+# output buffer in the die's south-east corner by 0.6 to 2.3 um of the 30 aimed at (run P26).
+set port_area [hoc_master_area [$db findMaster BUFx2_ASAP7_75t_L]]
+set port_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {min(max([hoc_um [expr {([$box xMin] + [$box xMax]) / 2}]], [lindex $core_box 0]), [lindex $core_box 2] - 0.01)}]
+    set y [expr {min(max([hoc_um [expr {([$box yMin] + [$box yMax]) / 2}]], [lindex $core_box 1]), [lindex $core_box 3] - 0.01)}]
+    set key [expr {int($x / $bin_size)}],[expr {int($y / $bin_size)}]
+    if {[info exists bin_area($key)]} {
+      set bin_area($key) [expr {$bin_area($key) + $port_area}]
+    } else {
+      set bin_area($key) $port_area
+    }
+    set logic_area [expr {$logic_area + $port_area}]
+    incr port_count
+  }
+}
+puts [format "port pins counted as logic: %d, %.3f um2 each" $port_count $port_area]
 
 # candidate centres: the island's window (at most 6 x 4 um) lies on rows, clear of every keep-out
 set rows {}
