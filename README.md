@@ -95,8 +95,8 @@ Each release is rebuilt by `make signoff` from its own commit with an empty `bui
 - release 1.1: commit `fcb8c56` (run P21) gives the 1.1 layout, its views and its sign-off;
 - release 1.2: commit `fe47aa3` builds the 1.1 layout, then the metal-only change on a copy of its
   final database, and signs off both (run P22, which rebuilt 1.1 byte for byte at eight threads). The
-  ECO scripts, patches and sign-off configuration of that change are at that commit; this one no
-  longer needs them.
+  ECO scripts, patches and sign-off configuration of that change run at that commit; copies of them
+  as they were there stand in `eco/release_1_2/`, outside the build and CI.
 
 The power breakdown of release 1.2 and the two trials of the power work are in
 `runs/p23_power_breakdown.rst`, `runs/p24_power_trial.rst` and `runs/p25_power_trial.rst`. The
