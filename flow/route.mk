@@ -79,7 +79,8 @@ vt-recover: eco-vt
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_VT_ODB) HOC_SPEF=$(HOC_HOLD_SPEF) HOC_OUTPUT=$(HOC_RECOVER_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.recover.openroad.log $(HOC_SCRIPTS)/vt_recover.tcl
 
-# Register clock pins over the margin at TT get a stronger clock driver, with only its nets routed again.
+# Register clock pins over the margin at TT get a stronger clock driver, with only its nets routed again,
+# and the core_clk trunk buffers' flavours hold the registers' mean insertion at TT to release 1.2's.
 clock-slew: vt-recover
 	@$(HOC_STAGE) --name clock_slew --stamp $(HOC_SLEW_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.slew.log \
 		--inputs $(HOC_SCRIPTS)/clock_slew.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_COMMON) $(HOC_RECOVER_ODB) $(HOC_HOLD_SPEF) \

@@ -1,4 +1,5 @@
-# Clock slew repair of the routed jialing_hoc at the typical corner, on the parasitics of its wires
+# Clock slew repair and insertion trim of the routed jialing_hoc at the typical corner, on the
+# parasitics of its wires
 #
 # Sign-off holds every register clock pin to 60 ps at TT, which no earlier stage times, since they load
 # the slow and fast corners. In run P26 one RTL clock gate of the graphics queue (ICGx4, 23 registers)
@@ -96,6 +97,79 @@ for {set round 1} {$round <= 4} {incr round} {
 set left [hoc_slow_clock_drivers]
 puts "clock_slew: [dict size $resized] clock cells resized, [dict size $left] drivers still over $slew_margin ps"
 hoc_typical_slacks "after resizing"
+
+# core_clk insertion held to release 1.2's
+# The SoC's top level balances its clocks to the block's mean insertion, which was 258.4 ps at TT in
+# release 1.2 (342.1 ps at SS, run P23). The tree stage holds it by its placement estimate, which
+# routing moved by -3.2 ps at SS in run P26 and by +0.8 ps in run P27. Here, on the routed wires, the
+# trunk buffers, which every core_clk register shares, change flavour one at a time, LVT to SLVT from
+# the port for an earlier mean and SLVT to LVT from the hub for a later one, while that brings the
+# mean at TT nearer 258.4 ps. A flavour keeps the cell's footprint and pins, so no wire changes and
+# the swapped cells are not routed again.
+set target_mean 258.4
+proc hoc_core_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set trunk {}
+for {set step 0} {[$block findInst core_clk_trunk_$step] ne "NULL"} {incr step} {
+  lappend trunk [$block findInst core_clk_trunk_$step]
+}
+if {![llength $trunk]} {
+  error "no core_clk trunk buffers"
+}
+set mean [hoc_core_mean]
+puts [format "clock_slew: core_clk mean arrival %.1f ps at TT against %.1f ps" $mean $target_mean]
+set trimmed {}
+while 1 {
+  if {$mean > $target_mean} {
+    set from L
+    set to SL
+    set order $trunk
+  } else {
+    set from SL
+    set to L
+    set order [lreverse $trunk]
+  }
+  set buffer ""
+  foreach inst $order {
+    if {[dict exists $resized [$inst getName]]} continue
+    if {[string match *_ASAP7_75t_$from [[$inst getMaster] getName]]} {
+      set buffer $inst
+      break
+    }
+  }
+  if {$buffer eq ""} {
+    puts "clock_slew: no trunk buffer left in [dict get {L LVT SL SLVT} $from]"
+    break
+  }
+  set old [[$buffer getMaster] getName]
+  regsub "_75t_$from\$" $old "_75t_$to" new
+  $buffer swapMaster [$db findMaster $new]
+  set swapped [hoc_core_mean]
+  if {abs($swapped - $target_mean) >= abs($mean - $target_mean)} {
+    $buffer swapMaster [$db findMaster $old]
+    puts [format "clock_slew: %s left %s: %s would give %.1f ps" [$buffer getName] $old $new $swapped]
+    break
+  }
+  puts [format "clock_slew: %s %s to %s, mean arrival %.1f ps at TT" [$buffer getName] $old $new $swapped]
+  set mean $swapped
+  dict set trimmed [$buffer getName] $new
+}
+# The snapshot takes the new flavours, so that the swapped cells count as untouched.
+lassign $snapshot snapshot_cells snapshot_nets
+dict for {name master} $trimmed {
+  set state [dict get $snapshot_cells $name]
+  dict set snapshot_cells $name [list [lindex $state 0] $master]
+}
+set snapshot [list $snapshot_cells $snapshot_nets]
+if {[dict size $trimmed]} {
+  hoc_typical_slacks "after the insertion trim"
+}
 
 # Only the resized cells may move in legalization.
 set locked {}
