@@ -59,7 +59,7 @@ eco: detail-route
 eco-hold: eco
 	@$(call hoc_openroad_stage,eco_extract,extract.tcl,$(HOC_ECO_ODB),$(HOC_ECO_SPEF))
 	@$(HOC_STAGE) --name eco_hold --stamp $(HOC_HOLD_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.hold.log \
-		--inputs $(HOC_SCRIPTS)/eco_hold.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_COMMON) $(HOC_ECO_ODB) $(HOC_ECO_SPEF) \
+		--inputs $(HOC_SCRIPTS)/eco_hold.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_SCRIPTS)/eco_route.tcl $(HOC_COMMON) $(HOC_ECO_ODB) $(HOC_ECO_SPEF) \
 		--outputs $(HOC_HOLD_ODB) -- \
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_ECO_ODB) HOC_SPEF=$(HOC_ECO_SPEF) HOC_OUTPUT=$(HOC_HOLD_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.hold.openroad.log $(HOC_SCRIPTS)/eco_hold.tcl
@@ -83,7 +83,7 @@ vt-recover: eco-vt
 # and the core_clk trunk buffers' flavours hold the registers' mean insertion at TT to release 1.2's.
 clock-slew: vt-recover
 	@$(HOC_STAGE) --name clock_slew --stamp $(HOC_SLEW_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.slew.log \
-		--inputs $(HOC_SCRIPTS)/clock_slew.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_COMMON) $(HOC_RECOVER_ODB) $(HOC_HOLD_SPEF) \
+		--inputs $(HOC_SCRIPTS)/clock_slew.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_SCRIPTS)/eco_route.tcl $(HOC_COMMON) $(HOC_RECOVER_ODB) $(HOC_HOLD_SPEF) \
 		--outputs $(HOC_SLEW_ODB) -- \
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_RECOVER_ODB) HOC_SPEF=$(HOC_HOLD_SPEF) HOC_OUTPUT=$(HOC_SLEW_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.slew.openroad.log $(HOC_SCRIPTS)/clock_slew.tcl

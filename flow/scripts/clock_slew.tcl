@@ -8,6 +8,7 @@
 # in legalization, and only their nets are routed again.
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 source $::env(HOC_ROOT)/flow/scripts/eco_common.tcl
+source $::env(HOC_ROOT)/flow/scripts/eco_route.tcl
 
 set slew_margin 57.0
 set ladders {
@@ -199,7 +200,7 @@ hoc_check_supplies
 set drc_report $output_base.drc.rpt
 file delete -force $drc_report
 if {[llength $dirty]} {
-  detailed_route -output_drc $drc_report -output_maze $output_base.maze.log -verbose 1
+  hoc_detailed_route clock_slew $drc_report $output_base
 }
 hoc_route_result clock_slew $drc_report
 if {[dict size $left]} {

@@ -7,6 +7,7 @@
 # that the rest of the layout keeps the timing that was measured.
 source $::env(HOC_ROOT)/flow/scripts/common.tcl
 source $::env(HOC_ROOT)/flow/scripts/eco_common.tcl
+source $::env(HOC_ROOT)/flow/scripts/eco_route.tcl
 
 set hold_margin 12
 
@@ -68,6 +69,6 @@ hoc_check_supplies
 set drc_report $output_base.drc.rpt
 file delete -force $drc_report
 if {[llength $dirty]} {
-  detailed_route -output_drc $drc_report -output_maze $output_base.maze.log -verbose 1
+  hoc_detailed_route eco_hold $drc_report $output_base
 }
 hoc_route_result eco_hold $drc_report
