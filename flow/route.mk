@@ -55,12 +55,14 @@ eco: detail-route
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.eco.openroad.log $(HOC_SCRIPTS)/eco.tcl
 
 # The ECO's own routes are extracted, and hold is repaired again on them, routing only the new
-# buffers' nets.
+# buffers' nets. Where the router stops with DRT-1231, eco_retry.sh runs the stage again with the
+# named nets routed too (as for the clock slew stage).
 eco-hold: eco
 	@$(call hoc_openroad_stage,eco_extract,extract.tcl,$(HOC_ECO_ODB),$(HOC_ECO_SPEF))
 	@$(HOC_STAGE) --name eco_hold --stamp $(HOC_HOLD_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.hold.log \
 		--inputs $(HOC_SCRIPTS)/eco_hold.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_SCRIPTS)/eco_route.tcl $(HOC_COMMON) $(HOC_ECO_ODB) $(HOC_ECO_SPEF) \
-		--outputs $(HOC_HOLD_ODB) -- \
+		$(HOC_SCRIPTS)/eco_retry.sh --outputs $(HOC_HOLD_ODB) -- \
+		$(HOC_SCRIPTS)/eco_retry.sh $(HOC_ROUTE)/jialing_hoc.hold.reroute.txt \
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_ECO_ODB) HOC_SPEF=$(HOC_ECO_SPEF) HOC_OUTPUT=$(HOC_HOLD_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.hold.openroad.log $(HOC_SCRIPTS)/eco_hold.tcl
 
@@ -84,7 +86,8 @@ vt-recover: eco-vt
 clock-slew: vt-recover
 	@$(HOC_STAGE) --name clock_slew --stamp $(HOC_SLEW_ODB).stamp --log $(HOC_ROUTE)/jialing_hoc.slew.log \
 		--inputs $(HOC_SCRIPTS)/clock_slew.tcl $(HOC_SCRIPTS)/eco_common.tcl $(HOC_SCRIPTS)/eco_route.tcl $(HOC_COMMON) $(HOC_RECOVER_ODB) $(HOC_HOLD_SPEF) \
-		--outputs $(HOC_SLEW_ODB) -- \
+		$(HOC_SCRIPTS)/eco_retry.sh --outputs $(HOC_SLEW_ODB) -- \
+		$(HOC_SCRIPTS)/eco_retry.sh $(HOC_ROUTE)/jialing_hoc.slew.reroute.txt \
 		env HOC_ROOT=$(HOC_ROOT) HOC_INPUT=$(HOC_RECOVER_ODB) HOC_SPEF=$(HOC_HOLD_SPEF) HOC_OUTPUT=$(HOC_SLEW_ODB) \
 		$(HOC_OPENROAD) -log $(HOC_ROUTE)/jialing_hoc.slew.openroad.log $(HOC_SCRIPTS)/clock_slew.tcl
 

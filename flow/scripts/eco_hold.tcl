@@ -58,6 +58,11 @@ lassign [hoc_touched $snapshot [hoc_snapshot]] touched_cells dirty
 puts "eco_hold: after legalization $touched_cells cells added, moved or resized, [llength $dirty] nets to route"
 
 global_route -end_incremental
+foreach name [hoc_reroute_nets] {
+  if {$name ni $dirty} {
+    lappend dirty $name
+  }
+}
 foreach name $dirty {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
