@@ -798,9 +798,10 @@ clock pin joins the domain's port net before the trees are built. The tree build
 gave them leaves of their own on long branches, clocked up to 28 ps after the latest register at SS
 (run P26). Once the trees are balanced, each island's ``core_clk`` flops get a ``BUFx4`` of their own
 (``clock_spare_iNN``) at their centre, fed from the leaf nearby whose loads' arrival plus the buffer's
-delay lies nearest the registers' mean; the leaves near most islands are those of the clock gates,
-whose clock pins run about 45 ps ahead of the registers, and the buffer's 31 to 38 ps brings the
-flops into the registers' spread. The island nearest the fabric domain's registers (the register bridge and the
+delay lies nearest the registers' mean. In run P27 every island took a leaf of the clock gates' tree,
+whose loads (the gates' clock pins) run 34 to 52 ps ahead of the registers' mean by the tree stage's
+estimate, and the buffers' 30.6 to 37.6 ps put the flops inside the registers' spread.
+The island nearest the fabric domain's registers (the register bridge and the
 bus slave, at the west edge) carries ``fabric_clk`` flops, and every other island ``core_clk`` flops.
 Spare flops are on no scan chain, so the eight chains keep their length.
 

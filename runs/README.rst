@@ -284,3 +284,13 @@ power work and the mends moved the power from 60.7 to 43.6 mW.
      - 0 router markers; the deck clean outside the stock rules
      - 11,564
      - ``p26_graphics_mend.rst``
+   * - P27
+     - clean clone of ``75eb558``, brought to ``34ee05e``, ``62369a7`` and ``fac70a7`` before the stages those change ran for the last time, then to ``7c1f046`` and ``1106c52`` (pending list, views) for sign-off
+     - ``make signoff`` (the ECO hold stage run three times, the last in two sessions): SIGNOFF FAIL on ``rebuilt`` alone, since the clone's committed views were still P26's, every project check passing; then ``signoff run`` at ``1106c52`` with P27's views: SIGNOFF OPEN
+     - +9.5 (sign-off)
+     - 0 (sign-off)
+     - +19.3 SS, +15.0 TT, +11.7 FF (sign-off)
+     - none
+     - 0 router markers; the deck clean outside the stock rules
+     - 11,564
+     - ``p27_spares_tree.rst``

@@ -7,22 +7,23 @@ the two in 20-bit linear light and re-encodes the result to PQ for the display e
 cycle with a fixed latency of 13 cycles. Control is AHB-Lite on a 400 MHz fabric clock. The outline is an
 L around the encoder's hard macro, with four line buffer SRAMs and one statistics SRAM.
 
-![Routed block (run P26)](doc/images/jialing_hoc_routed.png)
+![Routed block (run P27)](doc/images/jialing_hoc_routed.png)
 
-The routed block of run P26 (`make final-image`): line buffer SRAMs in the southwest corner, the statistics
+The routed block of run P27 (`make final-image`): line buffer SRAMs in the southwest corner, the statistics
 SRAM upright at the north edge, the encoder's notch at the northeast, and the curve file's read buses
 crossing the hub south of the notch. The spare islands are drawn green, and show best in
 `doc/images/jialing_hoc_spares.png`, the same layout without its wires. The placed trial of run P3 is
 in `doc/images/jialing_hoc_placed.png`.
 
-## Status: graphics mends laid out, not signed off
+## Status: graphics mends laid out again, not signed off
 
-This commit holds the release 1.2 function with two mends of the graphics path, laid out afresh with
-the power flow of the release 1.3 work (run P26, `runs/p26_graphics_mend.rst`). It is not a release,
-and it is not signed off: sign-off gives SIGNOFF OPEN, because its design check allows twelve bench
-runs and the locked run list holds 14, and `signoff/pending` lists that and the layout's other misses.
-`views/` holds the views of this layout. `views_1_2/` holds those of release 1.2, which the SoC's top
-level was built on.
+This commit holds the release 1.2 function with two mends of the graphics path, laid out with the
+power flow of the release 1.3 work (run P27, `runs/p27_spares_tree.rst`, a clean clone with an empty
+`build/`; the two mends were first laid out in run P26, `runs/p26_graphics_mend.rst`). It is not a
+release, and it is not signed off: sign-off gives SIGNOFF OPEN, because its design check allows twelve
+bench runs and the locked run list holds 14, and `signoff/pending` lists that and the layout's other
+misses. `views/` holds the views of this layout. `views_1_2/` holds those of release 1.2, which the
+SoC's top level was built on.
 
 The mends, each with a bench run that fails before it and passes after it:
 
@@ -37,58 +38,71 @@ The mends, each with a bench run that fails before it and passes after it:
   start of frame takes one graphics frame (`+test=early_pair`, with the second frame one beat and
   four beats long).
 
-The flow changed in three places, each from what a run showed: hold is repaired again on the ECO's
-own routes (the reroute took the margin in run P25), every stage after the ECO reads the parasitics
-before the constraints as sign-off does (the port budgets' reference registers hang on it, and the
-other order read +12.0 ps where sign-off read +0.1 ps), and a clock slew stage holds register clock
-pins to sign-off's 60 ps at TT (65.9 ps on one RTL gate of the graphics queue). `make hold-check` now
-holds the layout to 10 ps of hold at SS, TT and FF in both modes, which sign-off does not judge, and
-CI runs the flow through placement again.
+The flow changed where runs showed a cause:
 
-Figures of run P26 (a clean clone, the layout of `16c0256`):
+- hold is repaired again on the ECO's own routes, every stage after the ECO reads the parasitics
+  before the constraints as sign-off does, and a clock slew stage holds register clock pins to
+  sign-off's 60 ps at TT (run P26); `make hold-check` holds the layout to 10 ps of hold at SS, TT and
+  FF in both modes, which sign-off does not judge, and CI runs the flow through placement again;
+- the spare stage counts every port's pin, whose buffer the design repair adds after it, so the
+  islands reach the port buffers at the die's edge (P26 missed one in the south-east corner by up to
+  2.3 um);
+- the core_clk spare flops sit out the tree builder, which had hung them on long branches of their
+  own (P26's latest sinks, 28 ps after the registers), and each island's flops get a clock buffer on a
+  leaf nearby once the trees are balanced;
+- the clock slew stage holds core_clk's mean insertion at TT to release 1.2's by the trunk buffers'
+  flavour on the routed wires, where the tree stage's estimate had left it 5.4 to 6.5 ps over;
+- the ECO hold and clock slew stages run again from their input when the router stops with
+  DRT-1231 on a pin of an untouched net, with that net routed too (`flow/scripts/eco_retry.sh`).
 
-| Target | Required | Run P26 | Judged by |
+Figures of run P27 (a clean clone, the layout of `fac70a7`):
+
+| Target | Required | Run P27 | Judged by |
 |---|---|---|---|
 | the two graphics faults | each run fails before the mend and passes after it | `absent_paced` and `early_pair` fail on `7b93762` and pass here, on RTL and on both netlists | sign-off `bench`, `gatesim` |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 14 of 14 runs on RTL, 28 of 28 gate-level; 97.2% lines, 97.1% branches; 30 of 30, 20 of 20; planted faults 4 of 4 | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults` |
 | setup at SS | met | +9.5 ps | sign-off `slack` |
-| hold at SS, TT and FF, both modes | 10 ps | +23.3, +20.3, +11.8 ps | `make hold-check`, sign-off `slack` |
-| `power_mw` on the workload | at most 58.0 mW | 43.60 mW | sign-off `goals` |
-| `power_mw - macro_power_mw` | at most 27.2 mW | 26.54 mW | sign-off `goals` |
-| `clock_power_mw` | at most 6.4 mW | 5.93 mW | sign-off `goals` |
+| hold at SS, TT and FF, both modes | 10 ps | +19.3, +15.0, +11.7 ps (`make hold-check`: +19.26, +15.01, +11.68) | `make hold-check`, sign-off `slack` |
+| `power_mw` on the workload | at most 58.0 mW | 43.45 mW | sign-off `goals` |
+| `power_mw - macro_power_mw` | at most 27.2 mW | 26.39 mW | sign-off `goals` |
+| `clock_power_mw` | at most 6.4 mW | 5.77 mW | sign-off `goals` |
 | `leakage_power_mw` | at most 0.80 mW | 0.689 mW | sign-off `goals` |
-| cell area | at most 11,683 um2 | 11,563.9 um2 | sign-off `goals` |
-| clock-pin slew of registers | at most 60 ps at TT | 55.0 ps (65.9 ps before the clock slew stage) | sign-off `clocks` |
-| core_clk skew | at most 10% of the period (88.9 ps) | 107.2 ps SS, 93.3 ps TT (missed), 86.3 ps FF; 78.7 ps at SS without spares and SRAMs | `make layout-check` |
-| core_clk skew at SS (release 1.3) | at most 64.5 ps | 107.2 ps (missed) | `make layout-check` |
-| mean arrival against release 1.2 | within 5 ps at SS, TT, FF | core_clk -2.6, -0.9, +0.5 ps; fabric_clk +1.3, +0.9, +0.8 ps | `make layout-check` |
-| hold buffers (release 1.3) | at most 1,000 | 3,235 (missed; 2,591 in release 1.2) | `make layout-check` |
-| views against release 1.2 | LEF and pin order equal, SDC commands kept, Liberty within 2 ps | LEF, pin order and SDC views equal; every Liberty view misses (input setup up to +82.5 ps at SS) | `make views-release-check` |
-| spare islands | every class within 30 um of every cell outside the SRAM channels | 30.6 to 32.3 um from `output6480` (missed) | `make spare-check` |
+| cell area | at most 11,683 um2 | 11,564.2 um2 | sign-off `goals` |
+| clock-pin slew of registers | at most 60 ps at TT | 57.0 ps | sign-off `clocks` |
+| core_clk skew | at most 10% of the period (88.9 ps) | 82.8 ps SS, 60.7 ps TT, 49.3 ps FF (107.2 ps at SS in P26) | `make layout-check` |
+| core_clk skew at SS (release 1.3) | at most 64.5 ps | 82.8 ps (missed) | `make layout-check` |
+| mean arrival against release 1.2 | within 5 ps at SS, TT, FF | core_clk -0.4, +1.2, +3.0 ps; fabric_clk +0.7, +0.6, +0.5 ps | `make layout-check` |
+| hold buffers (release 1.3) | at most 1,000 | 3,188 (missed; 2,591 in release 1.2) | `make layout-check` |
+| views against release 1.2 | LEF and pin order equal, SDC commands kept, Liberty within 2 ps | LEF, pin order and SDC views equal; every Liberty view misses (input setup up to +87.9 ps at SS) | `make views-release-check` |
+| spare islands | every class within 30 um of every cell outside the SRAM channels | 23.3 to 25.1 um (30.6 to 32.3 um in P26) | `make spare-check` |
 | DRC, LVS, IR drop | clean; at most 3% | 0 router markers and the deck clean outside the stock rules; LVS traces every pin; IR 0.76% (5.3 mV) | sign-off `drc`, `lvs`, `ir` |
-| CI | aim of 20 minutes | 30.5 and 35.9 minutes on a busy machine (missed) | `.ci/run` on a clean clone |
+| CI | aim of 20 minutes | 31 minutes on a clean clone of `1106c52` beside a sign-off run (30.5 and 35.9 before; missed) | `.ci/run` on a clean clone |
 
 Open, with its figure in `signoff/pending`:
 
 - the design check's twelve-run limit against the locked run list of 14 (a tool item: the bench, the
   gate-level runs, coverage and mutants run all 14);
-- core clock skew over 10% of the period at SS and TT, from eight spare flops on the stray registers'
-  subtree (78.7 ps at SS without spares and SRAMs);
 - the release 1.3 targets that the tree work has not met: skew at SS at most 64.5 ps, at most 1,000
-  hold buffers, and Liberty views within 2 ps of release 1.2's (every view misses, by up to 82.5 ps on
-  input setup at SS on `s_gfx_tdata`, where the new hold buffers sit);
-- every spare class reaches 30.6 to 32.3 um from the output port buffer in the die's southeast
-  corner, against 30 um; the spare check does not read `signoff/pending`, so `make signoff` fails on it;
-- CI in 30.5 and 35.9 minutes on a busy machine, against the aim of 20, with the flow through placement.
+  hold buffers, and Liberty views within 2 ps of release 1.2's (every view misses, by up to 87.9 ps on
+  input setup at SS on `s_gfx_tdata`, where the hold buffers sit);
+- CI in 31 minutes on a clean clone of `1106c52` beside a sign-off run (30.5 and 35.9 minutes before),
+  against the aim of 20, with the flow through placement.
 
-`make signoff` ran whole on a clean clone at `8e373d7` whose `build/` held run P26 (every stage was
-kept), in 52 minutes. It failed on sign-off's `record` (the goal figure `cell_power_mw` was not yet
-recorded), on `scan-sim-final` (the simulation had no model for the kit's DC clock gates) and on
-`spare-check`. The first two were mended in `96ed416`, and on the same build `signoff run` then gave
-**SIGNOFF OPEN** (29 checks passed, `design` open as listed) and `make scan-sim-final` gave
-`SCAN PASS`. The other checks passed in the `make signoff` run: `check_floorplan`, `XCHECK`, the layout
-check with its listed misses open, the hold check and its failure case, the Liberty views check,
-`CHECK_VIEWS_TOP`, the curve file report (read path +9.7 ps at SS) and the exception reach.
+`make signoff` ran on the clean clone from an empty `build/` through the GDS, the views, sign-off and
+every project check, in three invocations: the first stopped in the ECO hold stage (DRT-1231), the
+second was stopped after that stage's in-session retry left 55 router markers, and the third
+kept every stage before it. Its sign-off run (at `7c1f046`) failed `rebuilt` alone, since the
+clone's committed views were still those of P26 (this layout's were committed after `make views`
+wrote them); `design` was open as listed, and the other 28 checks passed. On the same build
+`signoff run --only rebuilt` at `1106c52` passed 11 of 11, and a whole `signoff run` at
+`1106c52` gave **SIGNOFF OPEN** (29 checks passed, `design` open as listed; 27 minutes at six
+jobs, beside CI). Every project check in the `make signoff` run passed:
+`check_floorplan`, `SCAN PASS` (8 chains, 10,854 stages), `XCHECK`, the layout check (with its
+listed misses open), the hold check (+19.26, +15.01, +11.68 ps at SS, TT, FF in both modes) and its
+failure case, `SPARES PASS`, the Liberty views check, `CHECK_VIEWS_TOP`, `CHECK_VIEWS_SDC`, the curve
+file report (read path +9.5 ps at SS) and the exception reach (81 of 23,241 endpoints under an
+exception in `func`, 80 of 34,925 in `shift`). The commits after `1106c52` change documents,
+the pending list's CI row and the pictures only.
 
 Each release is rebuilt by `make signoff` from its own commit with an empty `build/`:
 
@@ -350,7 +364,7 @@ What is open and what was not checked (nothing is open in `signoff/pending`):
 written the same way by `make eco12-views` at the release 1.2 commit from the ECO's final database and
 are committed in `views_1_2/`. Between releases 1.1 and 1.2 the LEF, both SDCs and the output order
 are the same, the Liberty views differ by at most 0.63 ps, and the 1.2 spare map adds the function of
-each spare that the change uses. `views/` holds the views of run P26: its LEF and output order equal
+each spare that the change uses. `views/` holds the views of run P27: its LEF and output order equal
 release 1.2's, and its Liberty views differ, as the status above says.
 
 | View | File | Committed in `views/` |
@@ -377,7 +391,7 @@ release 1.2's, and its Liberty views differ, as the status above says.
 | `tests/unit/` | unit checks of the division by 255 |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `scripts/` | ORFS synthesis settings, the project's stages from floorplan to GDS and views, checks and reports |
-| `views/` | the text views of run P26's layout for chip integration (not signed off, see the status above) |
+| `views/` | the text views of run P27's layout for chip integration (not signed off, see the status above) |
 | `views_1_2/` | the text views of release 1.2, built from the ECO's layout, which later views are compared with |
 | `signoff/` | sign-off configuration, its common settings, locked limits, pending list |
 | `runs/` | run table and run records |
@@ -400,7 +414,7 @@ the scripts use and checks that the tools are present.
 | `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
 | `make cts` | clock trees, the chains reordered along them, and timing repair |
 | `make global-route` | global routing with repair on its parasitics |
-| `make gds` | detailed routing, the ECO stage on extracted parasitics, hold repaired again on parasitics extracted after the ECO's routes (only the new buffers' nets routed), the threshold-voltage ECO on parasitics extracted after that, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), stronger drivers for register clock pins over 57 ps at TT, fill, the final database, DEF and netlist under `build/final`, and the GDS |
+| `make gds` | detailed routing, the ECO stage on extracted parasitics, hold repaired again on parasitics extracted after the ECO's routes (only the new buffers' nets routed), the threshold-voltage ECO on parasitics extracted after that, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), stronger drivers for register clock pins over 57 ps at TT and core_clk's mean insertion at TT held to release 1.2's by the trunk buffers' flavour (the hold and clock stages run again with the named nets routed too when the router stops with DRT-1231), fill, the final database, DEF and netlist under `build/final`, and the GDS |
 | `make final-image` | the picture of the routed block |
 | `make curve-file-report` | cells, area, SLVT share and worst read-path slack of the curve file on the final layout with extracted parasitics |
 | `make views` | the hand-off views under `build/views` (see below) |
