@@ -70,6 +70,7 @@ module hoc_gfx_path (
   // Line buffer
   logic [10:0] write_ptr;
   logic [10:0] read_ptr;
+  logic        sof_arrived;
   logic        read_valid;
   logic [1:0]  read_bank;
   logic [7:0]  read_addr;
@@ -94,6 +95,7 @@ module hoc_gfx_path (
     .s_gfx_tuser  (s_gfx_tuser),
     .s_gfx_tlast  (s_gfx_tlast),
     .s_gfx_tready (s_gfx_tready),
+    .sof_arrived  (sof_arrived),
     .read_valid   (read_valid),
     .read_bank    (read_bank),
     .read_addr    (read_addr),
@@ -142,6 +144,7 @@ module hoc_gfx_path (
     .gfx_release   (gfx_release),
     .gfx_early_sof (gfx_early_sof),
     .video_ended   (video_ended),
+    .sof_arrived   (sof_arrived),
     .frame_tag     (frame_tag),
     .next_x        (next_x),
     .next_y        (next_y),

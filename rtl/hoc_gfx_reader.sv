@@ -9,6 +9,7 @@ module hoc_gfx_reader (
   input  logic         gfx_release,
   input  logic         gfx_early_sof,
   input  logic         video_ended,
+  input  logic         sof_arrived,
   input  logic         frame_tag,
   input  logic [11:0]  next_x,
   input  logic [11:0]  next_y,
@@ -53,6 +54,20 @@ module hoc_gfx_reader (
   // the new frame takes the one after it. A release begins a search of its own; the count saturates
   // at seven.
   logic [2:0] sof_skip_q;
+
+  // Starts of frame that have arrived and that the reader has not yet taken or passed, and of those
+  // the ones that arrived no later than the video frame's last beat. Once that beat has been taken,
+  // the reader takes or passes only the latter, so a start that arrives after it is left for the
+  // next release however many markers lie before it. An arrival reaches the count a cycle after the
+  // edge that accepted it, so the split is made a cycle after the last beat: until then every start
+  // in the ring arrived before that beat. At most eight starts are in the marker FIFO, two in the
+  // skid buffer and one on its way to the count.
+  logic [3:0] sof_pending_q;
+  logic [3:0] sof_pending_next;
+  logic [3:0] sof_owed_q;
+  logic       ended_q;
+  logic       sof_allowed;
+  logic       sof_used;
 
   // Video position, one cycle old
   logic        video_gclk;
@@ -140,11 +155,13 @@ module hoc_gfx_reader (
   assign room = ~desc_valid_q[desc_tail_q];
 
   // In SEEK the start-of-frame word begins the frame, in RUN it stops the reader. Once the video
-  // frame's last beat has been taken, a start of frame is left for the next release.
+  // frame's last beat has been taken, a start of frame that arrived after it is left for the next
+  // release.
   assign seek = (state_q == SEEK) & ~restart;
   assign run = (state_q == RUN) & ~restart;
-  assign start_here = seek & sof_here & ~video_ended & (sof_skip_q == 3'd0);
-  assign skip_sof = seek & sof_here & ~video_ended & (sof_skip_q != 3'd0) & available;
+  assign sof_allowed = ~ended_q | (sof_owed_q != 4'd0);
+  assign start_here = seek & sof_here & sof_allowed & (sof_skip_q == 3'd0);
+  assign skip_sof = seek & sof_here & sof_allowed & (sof_skip_q != 3'd0) & available;
   assign running = (run & ~sof_here) | start_here;
   assign stop = run & sof_here;
 
@@ -206,6 +223,25 @@ module hoc_gfx_reader (
       end
     end else if (skip_sof) begin
       sof_skip_q <= sof_skip_q - 3'd1;
+    end
+  end
+
+  assign sof_used = start_here | skip_sof;
+  assign sof_pending_next = sof_pending_q + {3'd0, sof_arrived} - {3'd0, sof_used};
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      ended_q <= 1'b0;
+      sof_pending_q <= 4'd0;
+      sof_owed_q <= 4'd0;
+    end else begin
+      ended_q <= video_ended;
+      sof_pending_q <= sof_pending_next;
+      if (~ended_q) begin
+        sof_owed_q <= sof_pending_next;
+      end else if (sof_used) begin
+        sof_owed_q <= sof_owed_q - 4'd1;
+      end
     end
   end
 

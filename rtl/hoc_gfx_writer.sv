@@ -12,6 +12,7 @@ module hoc_gfx_writer (
   input  logic         s_gfx_tuser,
   input  logic         s_gfx_tlast,
   output logic         s_gfx_tready,
+  output logic         sof_arrived,
   input  logic         read_valid,
   input  logic [1:0]   read_bank,
   input  logic [7:0]   read_addr,
@@ -41,6 +42,15 @@ module hoc_gfx_writer (
   assign s_gfx_tready = ready_q & gfx_enable & ~rst;
   assign accept = s_gfx_tvalid & s_gfx_tready;
   assign head_word = skid_q[skid_head_q];
+
+  // A start of frame accepted at the last edge, for the reader's count of starts that have arrived
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sof_arrived <= 1'b0;
+    end else begin
+      sof_arrived <= accept & s_gfx_tuser;
+    end
+  end
 
   // The free entry at the tail loads whenever ready is high, taken or not, so that tvalid does
   // not fan out to the data enables.
