@@ -286,7 +286,10 @@ frame in progress.
 
 In the implementation the reader skips a word when its first pixel is less than 16 positions ahead of
 the next video pixel on the same line, and a reader whose line is behind jumps a whole marker (to the
-end of its line, or to the next start of frame after a release) in one cycle. At a release the whole
+end of its line, or to the next start of frame after a release) in one cycle. The reader counts the
+starts of frame that have arrived at the graphics input and that it has not yet taken or passed, and
+keeps how many of them had arrived by the video frame's last beat: once that beat is taken, it takes or
+passes only those, however many markers it still has to pass before it meets them. At a release the whole
 queue is emptied. At an early start the queue keeps its old-frame entries until the first video pixel
 of the new frame reaches the compare, so the old frame's last pixels still in V1 to V3 meet their
 graphics, and then drops all of them at once. Pixels that the reader issued for the old frame tag are
