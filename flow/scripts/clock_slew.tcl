@@ -102,11 +102,13 @@ hoc_typical_slacks "after resizing"
 # core_clk insertion held to release 1.2's
 # The SoC's top level balances its clocks to the block's mean insertion, which was 258.4 ps at TT in
 # release 1.2 (342.1 ps at SS, run P23). The tree stage holds it by its placement estimate, which
-# routing moved by -3.2 ps at SS in run P26 and by +0.8 ps in run P27. Here, on the routed wires, the
-# trunk buffers, which every core_clk register shares, change flavour one at a time, LVT to SLVT from
-# the port for an earlier mean and SLVT to LVT from the hub for a later one, while that brings the
-# mean at TT nearer 258.4 ps. A flavour keeps the cell's footprint and pins, so no wire changes and
-# the swapped cells are not routed again.
+# routing moved by -3.2 ps at SS in run P26, by +0.8 ps in run P27 and by +10.9 ps at TT in run P28.
+# Here, on the routed wires, the buffers that every core_clk register shares change flavour one step
+# at a time while that brings the mean at TT nearer 258.4 ps: LVT to SLVT from the port for an earlier
+# mean, SLVT to LVT from the hub for a later one. A step is one trunk buffer, and after the trunk the
+# buffers on the hub net together, which head the register tree and its delayed branch, so that both
+# branches move alike. A flavour keeps the cell's footprint and pins, so the cells stay where they are;
+# the incremental global route takes up the wires of their nets, which are routed again below.
 set target_mean 258.4
 proc hoc_core_mean {} {
   set arrivals {}
@@ -123,6 +125,25 @@ for {set step 0} {[$block findInst core_clk_trunk_$step] ne "NULL"} {incr step} 
 if {![llength $trunk]} {
   error "no core_clk trunk buffers"
 }
+set hub_net [[[lindex $trunk end] findITerm Y] getNet]
+if {$hub_net eq "NULL" || [$hub_net getName] ne "core_clk_hub"} {
+  error "the last core_clk trunk buffer does not drive core_clk_hub"
+}
+set hub_buffers {}
+foreach iterm [$hub_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend hub_buffers $inst
+  }
+}
+if {![llength $hub_buffers]} {
+  error "no buffer on core_clk_hub"
+}
+set steps {}
+foreach inst $trunk {
+  lappend steps [list $inst]
+}
+lappend steps $hub_buffers
 set mean [hoc_core_mean]
 puts [format "clock_slew: core_clk mean arrival %.1f ps at TT against %.1f ps" $mean $target_mean]
 set trimmed {}
@@ -130,36 +151,54 @@ while 1 {
   if {$mean > $target_mean} {
     set from L
     set to SL
-    set order $trunk
+    set order $steps
   } else {
     set from SL
     set to L
-    set order [lreverse $trunk]
+    set order [lreverse $steps]
   }
-  set buffer ""
-  foreach inst $order {
-    if {[dict exists $resized [$inst getName]]} continue
-    if {[string match *_ASAP7_75t_$from [[$inst getMaster] getName]]} {
-      set buffer $inst
+  set group {}
+  foreach candidate $order {
+    set ready 1
+    foreach inst $candidate {
+      if {[dict exists $resized [$inst getName]] || [dict exists $trimmed [$inst getName]]
+          || ![string match *_ASAP7_75t_$from [[$inst getMaster] getName]]} {
+        set ready 0
+      }
+    }
+    if {$ready} {
+      set group $candidate
       break
     }
   }
-  if {$buffer eq ""} {
-    puts "clock_slew: no trunk buffer left in [dict get {L LVT SL SLVT} $from]"
+  if {![llength $group]} {
+    puts "clock_slew: no trunk or hub buffer left in [dict get {L LVT SL SLVT} $from]"
     break
   }
-  set old [[$buffer getMaster] getName]
-  regsub "_75t_$from\$" $old "_75t_$to" new
-  $buffer swapMaster [$db findMaster $new]
+  set names {}
+  set swaps {}
+  foreach inst $group {
+    set old [[$inst getMaster] getName]
+    regsub "_75t_$from\$" $old "_75t_$to" new
+    $inst swapMaster [$db findMaster $new]
+    lappend names [$inst getName]
+    lappend swaps [list $inst $old $new]
+  }
   set swapped [hoc_core_mean]
   if {abs($swapped - $target_mean) >= abs($mean - $target_mean)} {
-    $buffer swapMaster [$db findMaster $old]
-    puts [format "clock_slew: %s left %s: %s would give %.1f ps" [$buffer getName] $old $new $swapped]
+    foreach swap $swaps {
+      lassign $swap inst old new
+      $inst swapMaster [$db findMaster $old]
+    }
+    puts [format "clock_slew: %s left %s: %s would give %.1f ps" [join $names ", "] $old $new $swapped]
     break
   }
-  puts [format "clock_slew: %s %s to %s, mean arrival %.1f ps at TT" [$buffer getName] $old $new $swapped]
+  puts [format "clock_slew: %s %s to %s, mean arrival %.1f ps at TT" [join $names ", "] $old $new $swapped]
   set mean $swapped
-  dict set trimmed [$buffer getName] $new
+  foreach swap $swaps {
+    lassign $swap inst old new
+    dict set trimmed [$inst getName] $new
+  }
 }
 # The snapshot takes the new flavours, so that the swapped cells count as untouched.
 lassign $snapshot snapshot_cells snapshot_nets
@@ -189,6 +228,14 @@ lassign [hoc_touched $snapshot [hoc_snapshot]] touched_cells dirty
 puts "clock_slew: $touched_cells cells resized or moved, [llength $dirty] nets to route"
 
 global_route -end_incremental
+# The incremental global route takes up the wires of the nets on cells whose master changed, the
+# trimmed ones too; those nets are routed again with the rest.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" && [$net getName] ni $dirty} {
+    lappend dirty [$net getName]
+  }
+}
 foreach name [hoc_reroute_nets] {
   if {$name ni $dirty} {
     lappend dirty $name
