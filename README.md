@@ -15,7 +15,21 @@ crossing the hub south of the notch. The spare islands are drawn green, and show
 `doc/images/jialing_hoc_spares.png`, the same layout without its wires. The placed trial of run P3 is
 in `doc/images/jialing_hoc_placed.png`.
 
-## Status: graphics mends laid out again, not signed off
+## Status: graphics reader mend laid out as run P28, not yet signed off from one invocation
+
+This commit holds the mended graphics reader (a start of frame that arrived by the video frame's last
+beat may still be taken or passed after it) and the twelve locked bench runs, all passing on RTL
+(`linebuf` failed at output beat 19,441 before the mend). Run P28, a clean clone of `e8e4b64` brought
+to `151cfbd` before its clock slew stage ran again, laid it out; `views/` holds its views. Its
+`make signoff` (two invocations: the first stopped in the clock slew stage on two trunk nets left
+without wires) gave SIGNOFF FAIL on `rebuilt` alone, since the clone's committed views were P27's;
+the other 29 checks passed, gate-level 24 of 24. Project checks: the layout check misses the FF mean
+arrival (+6.0 ps against 5) and `CHECK_VIEWS_SDC` misses by up to 4.68 ps at SS, both listed in
+`signoff/pending`; the core_clk skew now reads 61.0 ps at SS, meeting 64.5. No uninterrupted
+`make signoff` of this layout has run yet. The text below this paragraph describes run P27 and is
+not yet brought up to date.
+
+### Run P27 (the layout before)
 
 This commit holds the release 1.2 function with two mends of the graphics path, laid out with the
 power flow of the release 1.3 work (run P27, `runs/p27_spares_tree.rst`, a clean clone with an empty
