@@ -294,3 +294,23 @@ power work and the mends moved the power from 60.7 to 43.6 mW.
      - 0 router markers; the deck clean outside the stock rules
      - 11,564
      - ``p27_spares_tree.rst``
+   * - P28
+     - clean clone of ``e8e4b64``, brought to ``151cfbd`` before the clock slew stage ran again
+     - ``make signoff`` in two invocations (the first stopped in the clock slew stage with two nets without wires): SIGNOFF FAIL on ``rebuilt`` alone, since the clone's committed views were P27's; 29 checks passed
+     - +7.7 (sign-off)
+     - 0 (sign-off)
+     - +17.1 SS, +19.3 TT, +11.6 FF (sign-off)
+     - none
+     - 0 router markers; the deck clean outside the stock rules
+     - 11,576
+     - ``p28_reader_mend.rst``
+   * - P29
+     - clean clone of ``da7293f`` (P28's views committed)
+     - ``make signoff`` in one invocation, 4 h 16 min: SIGNOFF PASS (30 checks), every project check passing with three listed items open; layout equal to P28's
+     - +7.7 (sign-off)
+     - 0 (sign-off)
+     - +17.1 SS, +19.3 TT, +11.6 FF (sign-off)
+     - none
+     - 0 router markers; the deck clean outside the stock rules
+     - 11,576
+     - ``p28_reader_mend.rst``

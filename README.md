@@ -7,116 +7,88 @@ the two in 20-bit linear light and re-encodes the result to PQ for the display e
 cycle with a fixed latency of 13 cycles. Control is AHB-Lite on a 400 MHz fabric clock. The outline is an
 L around the encoder's hard macro, with four line buffer SRAMs and one statistics SRAM.
 
-![Routed block (run P27)](doc/images/jialing_hoc_routed.png)
+![Routed block (run P28, rebuilt by run P29)](doc/images/jialing_hoc_routed.png)
 
-The routed block of run P27 (`make final-image`): line buffer SRAMs in the southwest corner, the statistics
-SRAM upright at the north edge, the encoder's notch at the northeast, and the curve file's read buses
-crossing the hub south of the notch. The spare islands are drawn green, and show best in
-`doc/images/jialing_hoc_spares.png`, the same layout without its wires. The placed trial of run P3 is
-in `doc/images/jialing_hoc_placed.png`.
+The routed block of run P28, which run P29 built again (`make final-image`): line buffer SRAMs in the
+southwest corner, the statistics SRAM upright at the north edge, the encoder's notch at the northeast,
+and the curve file's read buses crossing the hub south of the notch. The spare islands are drawn
+green, and show best in `doc/images/jialing_hoc_spares.png`, the same layout without its wires. The
+placed trial of run P3 is in `doc/images/jialing_hoc_placed.png`.
 
-## Status: graphics reader mend laid out as run P28, not yet signed off from one invocation
+## Status
 
-This commit holds the mended graphics reader (a start of frame that arrived by the video frame's last
-beat may still be taken or passed after it) and the twelve locked bench runs, all passing on RTL
-(`linebuf` failed at output beat 19,441 before the mend). Run P28, a clean clone of `e8e4b64` brought
-to `151cfbd` before its clock slew stage ran again, laid it out; `views/` holds its views. Its
-`make signoff` (two invocations: the first stopped in the clock slew stage on two trunk nets left
-without wires) gave SIGNOFF FAIL on `rebuilt` alone, since the clone's committed views were P27's;
-the other 29 checks passed, gate-level 24 of 24. Project checks: the layout check misses the FF mean
-arrival (+6.0 ps against 5) and `CHECK_VIEWS_SDC` misses by up to 4.68 ps at SS, both listed in
-`signoff/pending`; the core_clk skew now reads 61.0 ps at SS, meeting 64.5. No uninterrupted
-`make signoff` of this layout has run yet. The text below this paragraph describes run P27 and is
-not yet brought up to date.
+**SIGNOFF PASS.** Run P29, `make signoff` in one invocation on a clean clone of `da7293f` with an
+empty `build/`, laid the block out, wrote its views and gave SIGNOFF PASS (30 checks passed, `rebuilt`
+among them: the committed views equal the rebuilt ones; `lock`, `frozen`, `antenna` and `levels` not
+applicable), and every project check passed, three items of them open as `signoff/pending` lists
+(below). Its layout is byte for byte that of run P28 (final database and DEF equal), whose views
+`views/` holds. `runs/p28_reader_mend.rst` has both runs. This is not a release: the release 1.3
+targets listed below are not met. `views_1_2/` holds the views of release 1.2, which the SoC's top
+level was built on.
 
-### Run P27 (the layout before)
+The graphics reader counts the graphics starts of frame that have arrived and not yet been taken or
+passed, and keeps how many of them had arrived by the video frame's last beat. Once that beat is
+taken it takes or passes only those, so a start that arrived by the last beat serves the frame that
+ended, or the next start that the frame's early end calls for, and a start that arrives after it
+waits for the next release. A frame started early that ends a few beats later thus takes its own
+waiting graphics frame (block plan, Early start of frame; Graphics queue and alignment). The locked
+bench has twelve runs; its `linebuf` run ends with that input, and failed at output beat 19,441
+(frame C's first pixel, composed with the graphics of the frame before) on the RTL before the mend
+(`80ecc31`). `tb/README.rst` describes the bench, its reset edges and each run's length.
 
-This commit holds the release 1.2 function with two mends of the graphics path, laid out with the
-power flow of the release 1.3 work (run P27, `runs/p27_spares_tree.rst`, a clean clone with an empty
-`build/`; the two mends were first laid out in run P26, `runs/p26_graphics_mend.rst`). It is not a
-release, and it is not signed off: sign-off gives SIGNOFF OPEN, because its design check allows twelve
-bench runs and the locked run list holds 14, and `signoff/pending` lists that and the layout's other
-misses. `views/` holds the views of this layout. `views_1_2/` holds those of release 1.2, which the
-SoC's top level was built on.
+The clock slew stage holds core_clk's mean insertion at TT to release 1.2's by the flavour of the
+buffers that every register shares: the trunk buffers one at a time, then the two buffers on the
+hub net together. The incremental global route takes up the wires of the swapped cells' nets, and
+the stage routes every net left without wires again.
 
-The mends, each with a bench run that fails before it and passes after it:
+Figures of run P29 (`make signoff` in one invocation on a clean clone of `da7293f`, eight threads;
+the commits after it change documents, pictures and the text of the pending list's rows only):
 
-- **A graphics frame sent ahead after a frame without graphics.** The reader took a graphics start
-  of frame that arrived after the video frame's last beat for the frame that had ended, and flushed
-  it, so every later frame was transparent until the fetch engine ran two frames ahead. A start that
-  arrives after the last beat now waits for the next release (`+test=absent_paced`).
-- **Two early starts close together.** Pixels in flight at the first start matched the one-bit frame
-  tag again after the second, and a restart while the reader still sought the previous restart's
-  start of frame began the same search, so the third frame met the first frame's graphics and then
-  the second's. Pixels in flight at a release or an early start are now dropped on arrival, and each
-  start of frame takes one graphics frame (`+test=early_pair`, with the second frame one beat and
-  four beats long).
-
-The flow changed where runs showed a cause:
-
-- hold is repaired again on the ECO's own routes, every stage after the ECO reads the parasitics
-  before the constraints as sign-off does, and a clock slew stage holds register clock pins to
-  sign-off's 60 ps at TT (run P26); `make hold-check` holds the layout to 10 ps of hold at SS, TT and
-  FF in both modes, which sign-off does not judge, and CI runs the flow through placement again;
-- the spare stage counts every port's pin, whose buffer the design repair adds after it, so the
-  islands reach the port buffers at the die's edge (P26 missed one in the south-east corner by up to
-  2.3 um);
-- the core_clk spare flops sit out the tree builder, which had hung them on long branches of their
-  own (P26's latest sinks, 28 ps after the registers), and each island's flops get a clock buffer on a
-  leaf nearby once the trees are balanced;
-- the clock slew stage holds core_clk's mean insertion at TT to release 1.2's by the trunk buffers'
-  flavour on the routed wires, where the tree stage's estimate had left it 5.4 to 6.5 ps over;
-- the ECO hold and clock slew stages run again from their input when the router stops with
-  DRT-1231 on a pin of an untouched net, with that net routed too (`flow/scripts/eco_retry.sh`).
-
-Figures of run P27 (a clean clone, the layout of `fac70a7`):
-
-| Target | Required | Run P27 | Judged by |
+| Target | Required | Run P29 | Judged by |
 |---|---|---|---|
-| the two graphics faults | each run fails before the mend and passes after it | `absent_paced` and `early_pair` fail on `7b93762` and pass here, on RTL and on both netlists | sign-off `bench`, `gatesim` |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 14 of 14 runs on RTL, 28 of 28 gate-level; 97.2% lines, 97.1% branches; 30 of 30, 20 of 20; planted faults 4 of 4 | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults` |
-| setup at SS | met | +9.5 ps | sign-off `slack` |
-| hold at SS, TT and FF, both modes | 10 ps | +19.3, +15.0, +11.7 ps (`make hold-check`: +19.26, +15.01, +11.68) | `make hold-check`, sign-off `slack` |
-| `power_mw` on the workload | at most 58.0 mW | 43.45 mW | sign-off `goals` |
-| `power_mw - macro_power_mw` | at most 27.2 mW | 26.39 mW | sign-off `goals` |
-| `clock_power_mw` | at most 6.4 mW | 5.77 mW | sign-off `goals` |
-| `leakage_power_mw` | at most 0.80 mW | 0.689 mW | sign-off `goals` |
-| cell area | at most 11,683 um2 | 11,564.2 um2 | sign-off `goals` |
-| clock-pin slew of registers | at most 60 ps at TT | 57.0 ps | sign-off `clocks` |
-| core_clk skew | at most 10% of the period (88.9 ps) | 82.8 ps SS, 60.7 ps TT, 49.3 ps FF (107.2 ps at SS in P26) | `make layout-check` |
-| core_clk skew at SS (release 1.3) | at most 64.5 ps | 82.8 ps (missed) | `make layout-check` |
-| mean arrival against release 1.2 | within 5 ps at SS, TT, FF | core_clk -0.4, +1.2, +3.0 ps; fabric_clk +0.7, +0.6, +0.5 ps | `make layout-check` |
-| hold buffers (release 1.3) | at most 1,000 | 3,188 (missed; 2,591 in release 1.2) | `make layout-check` |
-| views against release 1.2 | LEF and pin order equal, SDC commands kept, Liberty within 2 ps | LEF, pin order and SDC views equal; every Liberty view misses (input setup up to +87.9 ps at SS) | `make views-release-check` |
-| spare islands | every class within 30 um of every cell outside the SRAM channels | 23.3 to 25.1 um (30.6 to 32.3 um in P26) | `make spare-check` |
-| DRC, LVS, IR drop | clean; at most 3% | 0 router markers and the deck clean outside the stock rules; LVS traces every pin; IR 0.76% (5.3 mV) | sign-off `drc`, `lvs`, `ir` |
-| CI | aim of 20 minutes | 31 minutes on a clean clone of `1106c52` beside a sign-off run (30.5 and 35.9 before; missed) | `.ci/run` on a clean clone |
+| the graphics fault above | the run fails before the mend and passes after it | `linebuf` fails on `80ecc31` at output beat 19,441 and passes here, on RTL and on both netlists | sign-off `bench`, `gatesim` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs on RTL, 24 of 24 gate-level; 97.2% lines, 97.2% branches; 30 of 30, 20 of 20; planted faults 4 of 4 | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `faults` |
+| setup at SS | met | +7.7 ps (+140.7 ps at TT, +179.1 ps at FF) | sign-off `slack` |
+| hold at SS, TT and FF, both modes | 10 ps | +17.1, +19.3, +11.6 ps (`make hold-check`: +17.07, +19.29, +11.55) | `make hold-check`, sign-off `slack` |
+| `power_mw` on the workload | at most 58.0 mW | 43.30 mW | sign-off `goals` |
+| `power_mw - macro_power_mw` | at most 27.2 mW | 26.23 mW | sign-off `goals` |
+| `clock_power_mw` | at most 6.4 mW | 5.63 mW | sign-off `goals` |
+| `leakage_power_mw` | at most 0.80 mW | 0.688 mW | sign-off `goals` |
+| cell area | at most 11,683 um2 | 11,576.3 um2 (79,567 cells) | sign-off `goals` |
+| clock-pin slew of registers | at most 60 ps at TT | 55.9 ps | sign-off `clocks` |
+| core_clk skew | at most 10% of the period (88.9 ps) | 61.0 ps SS, 49.1 ps TT, 45.4 ps FF | `make layout-check` |
+| core_clk skew at SS (release 1.3) | at most 64.5 ps | 61.0 ps | `make layout-check` |
+| mean arrival against release 1.2 | within 5 ps at SS, TT, FF | core_clk +0.5, +3.3, +6.0 ps (FF missed, listed); fabric_clk -1.6, -0.5, +0.4 ps | `make layout-check` |
+| hold buffers (release 1.3) | at most 1,000 | 3,332 (missed; 2,591 in release 1.2) | `make layout-check` |
+| views against release 1.2 | LEF and pin order equal, SDC commands kept, Liberty within 2 ps | LEF, pin order and SDC views equal; every Liberty view misses (input setup up to +91.2 ps at SS on `s_gfx_tuser`) | `make views-release-check` |
+| hand-off SDC views | the block's slacks within 2 ps of those from `constraints/` | `CHECK_VIEWS_SDC` passes: largest difference 1.46 ps at SS, 0.14 ps at TT, 0.21 ps at FF, both modes | `make views-top-check` |
+| spare islands | every class within 30 um of every cell outside the SRAM channels | `SPARES PASS`: 32 islands, 1,404 cells, 169.8 um2 | `make spare-check` |
+| DRC, LVS, IR drop | clean; at most 3% | 0 router markers and the deck clean outside the stock rules; LVS traces every pin; IR 0.78% (5.4 mV) | sign-off `drc`, `lvs`, `ir` |
+| CI | aim of 20 minutes | 36 minutes on a clean clone of `da7293f` beside run P29 (missed) | `.ci/run` on a clean clone |
 
-Open, with its figure in `signoff/pending`:
+Open, with its figure in `signoff/pending` (each a project check's item; sign-off's own checks have
+nothing open):
 
-- the design check's twelve-run limit against the locked run list of 14 (a tool item: the bench, the
-  gate-level runs, coverage and mutants run all 14);
-- the release 1.3 targets that the tree work has not met: skew at SS at most 64.5 ps, at most 1,000
-  hold buffers, and Liberty views within 2 ps of release 1.2's (every view misses, by up to 87.9 ps on
-  input setup at SS on `s_gfx_tdata`, where the hold buffers sit);
-- CI in 31 minutes on a clean clone of `1106c52` beside a sign-off run (30.5 and 35.9 minutes before),
-  against the aim of 20, with the flow through placement.
+- core_clk's mean arrival at FF, 217.2 ps against release 1.2's 211.1 ps (+6.0 ps, limit 5): the
+  clock slew stage judges its trim at TT alone, which it brings to +3.3 ps (+0.5 ps at SS);
+- the release 1.3 targets that the tree work has not met: at most 1,000 hold buffers (3,332 here),
+  and Liberty views within 2 ps of release 1.2's (every view misses, by up to 91.2 ps on input setup
+  at SS on `s_gfx_tuser`, where the hold buffers sit); the skew target at SS (64.5 ps) is met;
+- CI in 36 minutes on a clean clone of `da7293f` beside the layout run against the aim of 20 minutes, with the flow through placement.
 
-`make signoff` ran on the clean clone from an empty `build/` through the GDS, the views, sign-off and
-every project check, in three invocations: the first stopped in the ECO hold stage (DRT-1231), the
-second was stopped after that stage's in-session retry left 55 router markers, and the third
-kept every stage before it. Its sign-off run (at `7c1f046`) failed `rebuilt` alone, since the
-clone's committed views were still those of P26 (this layout's were committed after `make views`
-wrote them); `design` was open as listed, and the other 28 checks passed. On the same build
-`signoff run --only rebuilt` at `1106c52` passed 11 of 11, and a whole `signoff run` at
-`1106c52` gave **SIGNOFF OPEN** (29 checks passed, `design` open as listed; 27 minutes at six
-jobs, beside CI). Every project check in the `make signoff` run passed:
-`check_floorplan`, `SCAN PASS` (8 chains, 10,854 stages), `XCHECK`, the layout check (with its
-listed misses open), the hold check (+19.26, +15.01, +11.68 ps at SS, TT, FF in both modes) and its
-failure case, `SPARES PASS`, the Liberty views check, `CHECK_VIEWS_TOP`, `CHECK_VIEWS_SDC`, the curve
-file report (read path +9.5 ps at SS) and the exception reach (81 of 23,241 endpoints under an
-exception in `func`, 80 of 34,925 in `shift`). The commits after `1106c52` change documents,
-the pending list's CI row and the pictures only.
+Run P29's `make signoff` took 4 h 16 min at eight threads on a clean clone of `da7293f` with an
+empty `build/` (beside a CI run for its first 36 minutes), from synthesis through the GDS, the views,
+sign-off and every project check, and ended with "signoff: sign-off and the project's checks
+passed". Sign-off: `bench` 16 of 16, `gatesim` 24 of 24, `coverage`, `mutants`, `faults` 4 of 4,
+`slack` 36 of 36, `clocks` 16 of 16 (core_clk port skew at SS 24.6 ps in `func`, limit 44.5),
+`goals` 8 of 8, `record` 19 of 19, `drc`, `lvs`, `ir` and `rebuilt` 11 of 11 among its 30 passed
+checks. Project checks: `check_floorplan: PASS`, `SCAN PASS` (8 chains, 10,864 stages, 1,795 shift
+cycles), `XCHECK PASS`, `check_layout: PASS` (the FF mean arrival and the hold buffers open as
+listed), `check_hold: PASS` (+17.07, +19.29, +11.55 ps at SS, TT, FF in both modes) and its failure
+case, `SPARES PASS`, `check_liberty_views: PASS`, `CHECK_VIEWS_TOP: PASS`, `CHECK_VIEWS_SDC: PASS`,
+the curve file report (read path +9.7 ps at SS) and the exception reach (81 of 23,228 endpoints
+under an exception in `func`, 80 of 34,889 in `shift`). Every sign-off figure equals run P28's.
+`make views-release-check-committed` passes with the Liberty misses open as listed.
 
 Each release is rebuilt by `make signoff` from its own commit with an empty `build/`:
 
@@ -126,9 +98,10 @@ Each release is rebuilt by `make signoff` from its own commit with an empty `bui
   ECO scripts, patches and sign-off configuration of that change run at that commit; copies of them
   as they were there stand in `eco/release_1_2/`, outside the build and CI.
 
-The power breakdown of release 1.2 and the two trials of the power work are in
-`runs/p23_power_breakdown.rst`, `runs/p24_power_trial.rst` and `runs/p25_power_trial.rst`. The
-figures in the sections after this one are those of releases 1.2 and 1.1.
+Run P27, the layout before this one, is in `runs/p27_spares_tree.rst`; the power breakdown of
+release 1.2 and the two trials of the power work are in `runs/p23_power_breakdown.rst`,
+`runs/p24_power_trial.rst` and `runs/p25_power_trial.rst`. The figures in the sections after this
+one are those of releases 1.2 and 1.1.
 
 ## Release 1.2
 
@@ -323,7 +296,7 @@ setup at SS from -6.8 to +15.5 ps, with hold unchanged (`runs/p15_eco_vt.rst`).
 
 ### Open items
 
-What is open and what was not checked (nothing is open in `signoff/pending`):
+What is open and what was not checked in release 1.2 (nothing was open in its `signoff/pending`):
 
 - Release 1.2 changes M6 and V5 as well as M1 to M5 and V1 to V4. The joined write strobe's net
   (`u_regs/net4076`) had one via to M6 in 1.1, which its new route does not need. The same strobe
@@ -378,8 +351,9 @@ What is open and what was not checked (nothing is open in `signoff/pending`):
 written the same way by `make eco12-views` at the release 1.2 commit from the ECO's final database and
 are committed in `views_1_2/`. Between releases 1.1 and 1.2 the LEF, both SDCs and the output order
 are the same, the Liberty views differ by at most 0.63 ps, and the 1.2 spare map adds the function of
-each spare that the change uses. `views/` holds the views of run P27: its LEF and output order equal
-release 1.2's, and its Liberty views differ, as the status above says.
+each spare that the change uses. `views/` holds the views of run P28's layout, which run P29 built
+again and signed off: its LEF, output order and SDC views equal release 1.2's, and its Liberty views
+differ, as the status above says.
 
 | View | File | Committed in `views/` |
 |---|---|---|
@@ -405,7 +379,7 @@ release 1.2's, and its Liberty views differ, as the status above says.
 | `tests/unit/` | unit checks of the division by 255 |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `scripts/` | ORFS synthesis settings, the project's stages from floorplan to GDS and views, checks and reports |
-| `views/` | the text views of run P27's layout for chip integration (not signed off, see the status above) |
+| `views/` | the text views of run P28's layout for chip integration (see the status above) |
 | `views_1_2/` | the text views of release 1.2, built from the ECO's layout, which later views are compared with |
 | `signoff/` | sign-off configuration, its common settings, locked limits, pending list |
 | `runs/` | run table and run records |
@@ -428,7 +402,7 @@ the scripts use and checks that the tools are present.
 | `make scan-sim` | stitches the eight scan chains on the placed database and simulates shift through every chain |
 | `make cts` | clock trees, the chains reordered along them, and timing repair |
 | `make global-route` | global routing with repair on its parasitics |
-| `make gds` | detailed routing, the ECO stage on extracted parasitics, hold repaired again on parasitics extracted after the ECO's routes (only the new buffers' nets routed), the threshold-voltage ECO on parasitics extracted after that, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), stronger drivers for register clock pins over 57 ps at TT and core_clk's mean insertion at TT held to release 1.2's by the trunk buffers' flavour (the hold and clock stages run again with the named nets routed too when the router stops with DRT-1231), fill, the final database, DEF and netlist under `build/final`, and the GDS |
+| `make gds` | detailed routing, the ECO stage on extracted parasitics, hold repaired again on parasitics extracted after the ECO's routes (only the new buffers' nets routed), the threshold-voltage ECO on parasitics extracted after that, the threshold-voltage recovery (slower flavours where slack allows, the ports' paths kept), stronger drivers for register clock pins over 57 ps at TT and core_clk's mean insertion at TT held to release 1.2's by the flavour of the trunk buffers and then of the hub net's buffers, with every net left without wires routed again (the hold and clock stages run again with the named nets routed too when the router stops with DRT-1231), fill, the final database, DEF and netlist under `build/final`, and the GDS |
 | `make final-image` | the picture of the routed block |
 | `make curve-file-report` | cells, area, SLVT share and worst read-path slack of the curve file on the final layout with extracted parasitics |
 | `make views` | the hand-off views under `build/views` (see below) |
@@ -449,11 +423,10 @@ the scripts use and checks that the tools are present.
 | `make hold-check` | hold at SS, TT and FF in `func` and `shift` on the final layout's extracted parasitics, against 10 ps; `make hold-check-broken` shows it failing when the early delays of the worst path's cells are cut to a tenth |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `check-floorplan`, `scan-sim-final`, `xcheck`, `layout-check`, `hold-check`, `hold-check-broken`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
-`make ci` passed ("ci: 9 passed, 0 failed") in 30.5 minutes on a clean clone of commit `e7a3188` and
-in 35.9 minutes on one of `bb12858`, run as `.ci/run` with an empty environment and `HOME`, each
-beside a sign-off run for part of the time, so on a busy machine.
+`make ci` passed ("ci: 9 passed, 0 failed") in 36 minutes on a clean clone of commit `da7293f`, run
+as `.ci/run` with an empty environment and `HOME` beside the layout run P29, so on a busy machine.
 CI runs the flow through placement and checks the placed database, so it misses the aim of 20 minutes,
-and `signoff/pending` lists that. Synthesis and placement set its time (5.8 and 21.4 minutes in that
+and `signoff/pending` lists that. Synthesis and placement set its time (7.5 and 19.8 minutes in that
 run). `make signoff` fails while any of its checks misses. The layout check and the views release
 check take a miss that `signoff/pending` lists under their own keys as open, and fail on a listed row
 under which nothing misses. The flow runs at eight threads (`HOC_THREADS` in `flow/flow.mk`), and its
