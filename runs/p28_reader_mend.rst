@@ -174,5 +174,6 @@ Open
 ``signoff/pending`` lists, each with its figure: core_clk's mean arrival at FF (+6.0 ps against 5,
 since the clock slew stage judges its trim at TT alone); the release 1.3 targets of at most 1,000
 hold buffers (3,332) and Liberty views within 2 ps of release 1.2's (every view misses, input setup
-up to +91.2 ps at SS on ``s_gfx_tuser``); and the CI time (36 minutes against the aim of 20).
+up to +91.2 ps at SS on ``s_gfx_tuser``); and the CI time (36 minutes beside this run, 39 alone on a clean clone of ``9ee1a0e``, against the
+aim of 20).
 
