@@ -6,8 +6,8 @@ CONFIG := signoff/jialing_hoc.toml
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow curve-file-report scan scan-sim \
-	scan-sim-final scan-sim-spare-on-chain xcheck layout-check hold-check signoff clean \
+.PHONY: all cases cases-check model-test bench mutants coverage ci ci-function ci-flow ci-random-start curve-file-report scan scan-sim \
+	scan-sim-final scan-sim-spare-on-chain xcheck random-start-check layout-check hold-check signoff clean \
 	exception-reach exception-reach-unreached
 
 all: place
@@ -102,6 +102,10 @@ scan-sim-spare-on-chain: final
 xcheck: synth
 	scripts/xcheck.sh
 
+# The bench's runs on the RTL from random register and memory contents before the resets
+random-start-check:
+	$(PYTHON) scripts/random_start_check.py --threads $(THREADS)
+
 # Utilization, Vt mix and clock trees of the final layout, which sign-off does not judge. Each part
 # is an openroad session of four threads, two at a time.
 layout-check: final
@@ -185,7 +189,7 @@ spare-check-broken: final
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed sign-off"; \
-	for check in check-floorplan scan-sim-final xcheck layout-check hold-check hold-check-broken spare-check \
+	for check in check-floorplan scan-sim-final xcheck random-start-check layout-check hold-check hold-check-broken spare-check \
 		liberty-check views-top-check curve-file-report exception-reach; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -195,8 +199,8 @@ signoff: gds views
 # The test command. The committed views are read into a top level and compared with those of release
 # 1.2, and each check is run on a broken copy, which it must fail. Their SDC files need the built
 # netlist and SPEF, so they are timed in make signoff (views-top-check), not here. Bench, coverage and
-# mutants run beside the flow through placement. The early sign-off and the floorplan check read the
-# placed database.
+# mutants, and the bench's runs from random starts, run beside the flow through placement. The early
+# sign-off and the floorplan check read the placed database.
 ci:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory model-test
@@ -204,11 +208,14 @@ ci:
 	$(MAKE) --no-print-directory views-abstract-check-broken
 	$(MAKE) --no-print-directory views-release-check-committed
 	$(MAKE) --no-print-directory views-release-check-broken
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-flow ci-random-start
+	@echo "ci: 10 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
+
+ci-random-start:
+	$(PYTHON) scripts/random_start_check.py --threads 4
 
 ci-flow: place
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(HOC_PLACED_ODB) --out build/signoff_early

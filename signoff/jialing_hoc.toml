@@ -50,6 +50,14 @@ fails = "bench:run/test=reset_sweep,seed=5,frame_start"
 patch = "tests/cases/fault_frame_start_read_boundary.patch"
 fails = "bench:run/test=ahb,seed=7,frame_start"
 
+# the random start check (the bench's runs on the RTL from random register contents before the
+# resets), shown failing on a lost reset that a start from zeros hides
+[[fault]]
+name = "gain_state_reset"
+patch = "tests/cases/fault_gain_state_reset.patch"
+command = "make random-start-check"
+says = "RANDOM-START FAIL"
+
 # release 1.3 power targets on the locked workload, and the cell area of release 1.2
 [[goal]]
 figure = "power_mw"
