@@ -76,7 +76,8 @@ marked *open* has no passing test yet.
      - ``BYPASS`` is a per-frame register changed only by a commit at a start of frame. Row-written
        flags keep unwritten rows out of the gain, and the filter state is reset with the core.
      - ``core_reset`` (leave bypass after reset from a random start state, bit-exact from the first
-       composed frame)
+       composed frame); ``make random-start-check`` (every bench run on the RTL from random register
+       contents before the resets, so the gain unit and its filter state start anywhere)
    * - R9
      - An early start of frame was held for the whole frame sequence, about 165 cycles, breaking the
        16-cycle bound, and regions that the short frame never reached kept sums from two frames before.

@@ -21,7 +21,8 @@ placed trial of run P3 is in `doc/images/jialing_hoc_placed.png`.
 empty `build/`, laid the block out, wrote its views and gave SIGNOFF PASS (30 checks passed, `rebuilt`
 among them: the committed views equal the rebuilt ones; `lock`, `frozen`, `antenna` and `levels` not
 applicable), and every project check passed, three items of them open as `signoff/pending` lists
-(below). Its layout is byte for byte that of run P28 (final database and DEF equal), whose views
+(below). Sign-off's configuration has had a fifth planted fault since (the random start check's,
+below), judged on its own by `signoff run --only faults` on `27da450` (5 of 5). Run P29's layout is byte for byte that of run P28 (final database and DEF equal), whose views
 `views/` holds. `runs/p28_reader_mend.rst` has both runs. This is not a release: the release 1.3
 targets listed below are not met. `views_1_2/` holds the views of release 1.2, which the SoC's top
 level was built on.
@@ -35,6 +36,19 @@ waiting graphics frame (block plan, Early start of frame; Graphics queue and ali
 bench has twelve runs; its `linebuf` run ends with that input, and failed at output beat 19,441
 (frame C's first pixel, composed with the graphics of the frame before) on the RTL before the mend
 (`80ecc31`). `tb/README.rst` describes the bench, its reset edges and each run's length.
+
+The random start check (`make random-start-check`, in `make ci` and `make signoff`) builds the bench
+from the RTL with Verilator so that every register and memory word without an initial value starts
+from a random value, and runs each of the bench's twelve runs from the starts of Verilator's seeds 1
+to 16 and from all ones (204 runs). The bench's runs under sign-off start from zeros, in which a
+register that a reset leaves alone already holds 0, and the gain unit's state machine already holds
+`IDLE`. Sign-off's `faults` check plants a lost reset of that state machine
+(`tests/cases/fault_gain_state_reset.patch`): the twelve runs from zeros pass with it, while the
+random start check fails in 56 of its 204 runs, at output beat 0 or 1 of the eight runs that compose
+graphics, from seven of the seventeen starts. There the machine held a state of the gain update's
+multiplies through the reset and finished that update after it, and the first composed frame took
+the wrong pending gain. On `27da450` the check passed 204 of 204 runs, and `signoff run --only
+faults` passed 5 of 5.
 
 The clock slew stage holds core_clk's mean insertion at TT to release 1.2's by the flavour of the
 buffers that every register shares: the trunk buffers one at a time, then the two buffers on the
@@ -396,7 +410,7 @@ the scripts use and checks that the tools are present.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), the committed views against those of release 1.2 (`views-release-check-committed`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check on the floorplan and placed databases |
+| `make ci` | the test command: vectors against the model, model self-test, the committed views read into a top level (`views-abstract-check`, and a broken copy, which must fail), the committed views against those of release 1.2 (`views-release-check-committed`, and a broken copy, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, the random start check, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check on the floorplan and placed databases |
 | `make cases` | regenerates the bench vectors from `tests/cases/*.json` |
 | `make bench` | `signoff run signoff/jialing_hoc.toml --only lock,design,bench` |
 | `make place-report` | synthesis, floorplan, the spare islands after global placement, placement and the placed reports under `build/place/reports` |
@@ -416,13 +430,14 @@ the scripts use and checks that the tools are present.
 | `make scan-sim-final` | the shift simulation through every chain of the final layout, with the spare flops counted apart; `make scan-sim-spare-on-chain` shows it failing on a chain list that holds a spare flop |
 | `make spare-check` | the spare islands of the final layout against the spare stage's plan: every spare present at its size, inputs tied to the island's own tie cell, outputs open, flops clocked from their domain's tree and on no chain, every class in every island, and each class's largest distance from any cell (at most 30 um outside the SRAM channels); `make spare-check-broken` shows it failing on six faults |
 | `make xcheck` | the four-state reset check of the control outputs (Icarus, on the synthesized netlist) |
+| `make random-start-check` | the bench's twelve runs on the RTL, built with Verilator's `--x-initial unique`, from the random starts of seeds 1 to 16 and from all ones; prints `RANDOM-START PASS` only when all 204 pass, and its report is `build/random_start/report.txt`; sign-off's `faults` check shows it failing on a lost reset of the gain unit's state machine |
 | `make check-floorplan` | outline, notch, pins, macros, layers and scan flops of the floorplan and placed databases |
 | `make layout-check` | utilization over the L, the Vt mix, the hold buffers, and the clock trees' skew, insertion delay, mean arrival and slews at SS, TT and FF on extracted parasitics, with the release 1.3 targets against the 1.2 baseline in `flow/layout_baseline_1_2.txt`; `make layout-check-baseline-shifted` shows it failing on a shifted baseline |
 | `python3 scripts/power_breakdown.py RUN --macro-mw 3.0 --out DIR` | power by unit and class from a sign-off run's per-instance power and activity |
 | `scripts/clock_tree_trace.tcl`, `scripts/clock_tree_summary.py` | every register's clock arrival with the clock cells above it, and its summary (earliest and latest sinks, subtrees) |
 | `scripts/clock_power_estimate.tcl` | the clock network's power at TT on a database before routing, with every gate held open and shut, to compare trees |
 | `make hold-check` | hold at SS, TT and FF in `func` and `shift` on the final layout's extracted parasitics, against 10 ps; `make hold-check-broken` shows it failing when the early delays of the worst path's cells are cut to a tenth |
-| `make signoff` | everything to the GDS and the views, then `signoff run` and `check-floorplan`, `scan-sim-final`, `xcheck`, `layout-check`, `hold-check`, `hold-check-broken`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
+| `make signoff` | everything to the GDS and the views, then `signoff run` and `check-floorplan`, `scan-sim-final`, `xcheck`, `random-start-check`, `layout-check`, `hold-check`, `hold-check-broken`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
 `make ci` passed ("ci: 9 passed, 0 failed") in 39 minutes on a clean clone of commit `9ee1a0e` with
 nothing else running, and in 36 minutes on one of `da7293f` beside the layout run P29, each run as
