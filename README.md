@@ -48,7 +48,8 @@ random start check fails in 56 of its 204 runs, at output beat 0 or 1 of the eig
 graphics, from seven of the seventeen starts. There the machine held a state of the gain update's
 multiplies through the reset and finished that update after it, and the first composed frame took
 the wrong pending gain. On `27da450` the check passed 204 of 204 runs, and `signoff run --only
-faults` passed 5 of 5.
+faults` passed 5 of 5. The starts are a sample, not a proof: a reset lost elsewhere may show from
+none of them, and the two `core_reset` runs, `reset_sweep` and `ahb` showed this one from no start.
 
 The clock slew stage holds core_clk's mean insertion at TT to release 1.2's by the flavour of the
 buffers that every register shares: the trunk buffers one at a time, then the two buffers on the
@@ -78,7 +79,7 @@ the commits after it change documents, pictures and the text of the pending list
 | hand-off SDC views | the block's slacks within 2 ps of those from `constraints/` | `CHECK_VIEWS_SDC` passes: largest difference 1.46 ps at SS, 0.14 ps at TT, 0.21 ps at FF, both modes | `make views-top-check` |
 | spare islands | every class within 30 um of every cell outside the SRAM channels | `SPARES PASS`: 32 islands, 1,404 cells, 169.8 um2 | `make spare-check` |
 | DRC, LVS, IR drop | clean; at most 3% | 0 router markers and the deck clean outside the stock rules; LVS traces every pin; IR 0.78% (5.4 mV) | sign-off `drc`, `lvs`, `ir` |
-| CI | aim of 20 minutes | 39 minutes on a clean clone of `9ee1a0e` alone, 36 on one of `da7293f` beside run P29 (missed) | `.ci/run` on a clean clone |
+| CI | aim of 20 minutes | 39 minutes on a clean clone of `9ee1a0e` alone, 36 on one of `da7293f` beside run P29; 31 on one of `231ec64`, with the random start check, beside a `make signoff` run (missed) | `.ci/run` on a clean clone |
 
 Open, with its figure in `signoff/pending` (each a project check's item; sign-off's own checks have
 nothing open):
@@ -88,8 +89,9 @@ nothing open):
 - the release 1.3 targets that the tree work has not met: at most 1,000 hold buffers (3,332 here),
   and Liberty views within 2 ps of release 1.2's (every view misses, by up to 91.2 ps on input setup
   at SS on `s_gfx_tuser`, where the hold buffers sit); the skew target at SS (64.5 ps) is met;
-- CI in 39 minutes on a clean clone of `9ee1a0e` (36 on one of `da7293f` beside the layout run) against the
-  aim of 20 minutes, with the flow through placement.
+- CI in 31 minutes on a clean clone of `231ec64` beside a `make signoff` run (39 on one of `9ee1a0e`
+  alone, before the random start check) against the aim of 20 minutes, with the flow through
+  placement.
 
 Run P29's `make signoff` took 4 h 16 min at eight threads on a clean clone of `da7293f` with an
 empty `build/` (beside a CI run for its first 36 minutes), from synthesis through the GDS, the views,
@@ -439,9 +441,11 @@ the scripts use and checks that the tools are present.
 | `make hold-check` | hold at SS, TT and FF in `func` and `shift` on the final layout's extracted parasitics, against 10 ps; `make hold-check-broken` shows it failing when the early delays of the worst path's cells are cut to a tenth |
 | `make signoff` | everything to the GDS and the views, then `signoff run` and `check-floorplan`, `scan-sim-final`, `xcheck`, `random-start-check`, `layout-check`, `hold-check`, `hold-check-broken`, `spare-check`, `liberty-check`, `views-top-check`, `curve-file-report` and `exception-reach`; fails if any fails |
 
-`make ci` passed ("ci: 9 passed, 0 failed") in 39 minutes on a clean clone of commit `9ee1a0e` with
-nothing else running, and in 36 minutes on one of `da7293f` beside the layout run P29, each run as
-`.ci/run` with an empty environment and `HOME`.
+`make ci` passed ("ci: 10 passed, 0 failed", with the random start check) in 31 minutes on a clean
+clone of commit `231ec64` beside a `make signoff` run (synthesis 5.4 minutes, global placement 18.0).
+Before that check was added it passed ("ci: 9 passed, 0 failed") in 39 minutes on a clean clone of
+`9ee1a0e` with nothing else running, and in 36 minutes on one of `da7293f` beside the layout run P29.
+Each was run as `.ci/run` with an empty environment and `HOME`.
 CI runs the flow through placement and checks the placed database, so it misses the aim of 20 minutes,
 and `signoff/pending` lists that. Synthesis and placement set its time (7.3 and 21.7 minutes on
 `9ee1a0e`). `make signoff` fails while any of its checks misses. The layout check and the views release
