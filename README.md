@@ -21,8 +21,13 @@ placed trial of run P3 is in `doc/images/jialing_hoc_placed.png`.
 empty `build/`, laid the block out, wrote its views and gave SIGNOFF PASS (30 checks passed, `rebuilt`
 among them: the committed views equal the rebuilt ones; `lock`, `frozen`, `antenna` and `levels` not
 applicable), and every project check passed, three items of them open as `signoff/pending` lists
-(below). Sign-off's configuration has had a fifth planted fault since (the random start check's,
-below), judged on its own by `signoff run --only faults` on `27da450` (5 of 5). Run P29's layout is byte for byte that of run P28 (final database and DEF equal), whose views
+(below). Run P30, `make signoff` in one invocation on a clean clone of `27da450` (which adds the
+random start check and its planted fault, below) with an empty `build/`, gave SIGNOFF PASS again (30
+checks passed, `faults` 5 of 5 and `rebuilt` 11 of 11 among them) and "signoff: sign-off and the
+project's checks passed" in 3 h 33 min at eight threads, `RANDOM-START PASS` (204 of 204) among its
+checks; power 43.297 mW, cell area 11,576 um2, setup +7.7 ps at SS and hold +11.6 ps at FF, as in run
+P29. Its layout was not compared byte for byte with P29's, whose build is gone; its views equal the
+committed ones. Run P29's layout is byte for byte that of run P28 (final database and DEF equal), whose views
 `views/` holds. `runs/p28_reader_mend.rst` has both runs. This is not a release: the release 1.3
 targets listed below are not met. `views_1_2/` holds the views of release 1.2, which the SoC's top
 level was built on.
